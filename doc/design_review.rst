@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each fault below has a failing case, and
+the specification carries its fix. The last column names the test or run that
+covers it. R1 to R9 come from the first review of the plan and S1 and S2 from
+the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the source always valid, subband 1 loads while subband 0 runs and
+       finishes about 72,900 cycles after its own last beat, against 37,500.
+     - serious
+     - Beat 511 of a queued subband is held with chin_ready low until the lanes
+       are free, and the subband starts in the next cycle. The latency counts
+       from the subband's own beat 511.
+     - bench run workload (three subbands back to back, FIGURE subband_cycles)
+   * - R2
+     - In mapping the solution SRAM is read every cycle. At a frozen edge the
+       address holds but the macro reads again, so a weight is lost; dropping
+       ce_in gives X instead.
+     - serious
+     - Every SRAM is clocked through its own clock gate with the freeze of its
+       reader. Channel writes wait for a cycle in which the lane neither reads
+       nor is frozen. The reciprocal is a frozen unit.
+     - bench run stalls (ready low 1, 2 and 3 cycles at each offset of a
+       mapping antenna, then 30% drops); read-capture assertions in the lane
+       and the update unit
+   * - R3
+     - Five lanes need 13 antennas a lane, an eighth SRAM and 29,952 cycles
+       against 30,000. Three lanes need 352 words in a 256-word SRAM.
+     - serious
+     - LANES is 4, checked at elaboration. The planned size follows trial
+       synthesis, without padding.
+     - workload FIGURE lanes; floorplan check (seven macros)
+   * - R4
+     - With the output stage advanced by a registered ready, the pin pattern
+       1, 0, 1, 1 gives the sink B0, B2, B2.
+     - serious
+     - The wout_ready pin drives the output register's load enable and the skid
+       buffer's read side. The registered copy drives only the freeze.
+     - bench run stalls, with a sink that counts a beat only at an edge with
+       valid and ready high
+   * - R5
+     - H = 0 with λ = 1.0 gives 0/0 in iteration 1, and a zero row with λ = 0
+       gives 1/0. ρ spans far more than an 18-bit fixed quotient.
+     - serious
+     - α = 0 when d is not above 0 and β = 0 when ρ is 0, without starting the
+       reciprocal, which returns a normalized mantissa and a shift.
+     - bench run corners (cases corner_a and corner_b); model self-check
+   * - R6
+     - A sink that raises wout_ready only after wout_valid keeps the block
+       frozen from reset, and valid never rises.
+     - serious
+     - The interface specification states that wout_ready must not wait for
+       wout_valid, and that every low cycle stops the computation.
+     - bench run freeze (ready low through a compute phase with no beat
+       pending)
+   * - R7
+     - The m = 7 sweep ends at phase-2 cycle 255, so reading p[14] and p[15]
+       for the last s pair would take the direction SRAM from the broadcast in
+       the next phase 1.
+     - serious
+     - The update unit prefetches p of a slot during its phase-2 window into a
+       buffer, banked by slot parity with the s buffer.
+     - SRAM requester assertions in the update unit; bench run workload
+   * - R8
+     - In shift mode cfg_clk is 10 ns and the plan gave every port 40%, below
+       the register port's 45%.
+     - serious
+     - The limits give reg_* 45% in both modes.
+     - signoff run --early, sdc items for reg_* in mode shift
+   * - R9
+     - A core of about 152 x 109 um leaves about 94 um under the keep-out for
+       two 42 um SRAMs, so the platform's 10 um halo does not fit.
+     - minor
+     - The core follows the synthesized area, halos on the stacked sides are
+       about 2 um, and lanes 2 and 3 go side by side in the south-east if the
+       stack does not fit.
+     - floorplan check on the first synthesized netlist
+   * - S1
+     - With H[k][a] = 0.25 on one row and λ = 0, s[k] = 4 saturates in Q2.14,
+       so α = 0.5 and every weight doubles, and a model with the same format
+       agrees bit for bit.
+     - serious
+     - s has its own format, Q9.10, so that p^H s stays exact in 40 bits. The
+       model compares its weights with a floating-point solve.
+     - bench run corners (case corner_b, single row); model check against the
+       floating-point solve
+   * - S2
+     - A job start or a loaded subband signalled by a one-cycle pulse while the
+       sequencer is frozen is lost, and the block hangs.
+     - serious
+     - Every event to a frozen unit is a level held until that unit takes it
+       at a clocked edge.
+     - bench run freeze (job started with ready low, ready dropped at each
+       offset around beat 511)

@@ -62,8 +62,8 @@ subband only while STATUS.remaining is above 0, and only when one of the two
 channel halves is free. It then takes the rest of that subband whatever later
 register writes say. It takes beat 511 of a subband only when no earlier
 subband is computing, and the subband starts computing in the cycle after
-that beat. Expect chin_ready low for about every other cycle while beats
-are taken, and for up to one subband time before beat 511.
+that beat. Expect about one beat every four cycles while a subband loads,
+and chin_ready low for up to one subband time before beat 511.
 
 Weight-out
 ----------
@@ -158,17 +158,20 @@ Resets
 ------
 
 core_rst_n and cfg_rst_n are asynchronous at their pins and are each
-synchronized in their own domain, so a reset takes effect two to three edges
-of its clock after the pin falls and ends two to three edges after it rises.
+synchronized in their own domain by two register stages, so a reset takes
+effect two or three edges of its clock after the pin falls and ends two or
+three edges after it rises. Registered outputs follow one edge later. Both
+resets must be asserted at power-up, because the core side of the register
+crossing is cleared by the cfg reset.
 
 =============  ======================  ==========================================================================
 reset          minimum length          what it does alone
 =============  ======================  ==========================================================================
 core_rst_n     8 core_clk cycles       stops and clears the computation, the job, channel-in, weight-out and the
                                        skid buffer; sets LAMBDA, SUBBANDS and STATUS to 0; chin_ready and
-                                       wout_valid are low from the second edge after the pin falls
-cfg_rst_n      4 cfg_clk cycles        abandons a register request in flight; reg_ack is low from the second
-                                       edge after the pin falls; the core domain and its registers are unchanged
+                                       wout_valid are low from the third or fourth edge after the pin falls
+cfg_rst_n      4 cfg_clk cycles        abandons a register request in flight; reg_ack is low from the third or
+                                       fourth edge after the pin falls; the core domain's registers are unchanged
 =============  ======================  ==========================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -178,9 +181,11 @@ No port accepts a transfer while the logic behind it is in reset:
   are not cleared and are never read before they are written again.
 - A register request made during a cfg reset is not started, and is served
   once that reset ends, as long as the host still holds reg_req.
-- A register request in flight when a core reset starts waits, and is carried
-  out and acknowledged after that reset ends. A write made so is applied after
-  the reset clears the registers.
+- A register request in flight when a core reset starts is acknowledged
+  once. If the core domain had not yet carried it out, it waits and is
+  carried out after the reset ends, so a write is applied after the reset
+  clears the registers. If it had, a write is cleared by the reset. The host
+  cannot tell which, so the order is free.
 - A register write in flight when a cfg reset starts may or may not be
   applied in the core domain. The order is free, and it is never
   acknowledged.

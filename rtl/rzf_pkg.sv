@@ -22,12 +22,16 @@ package rzf_pkg;
   // schedule
   localparam int PHASE_CYCLES = LANE_ANTENNAS * LAYERS;
   localparam int SLOT_CYCLES = 2 * PHASE_CYCLES;
-  localparam int FINAL_WINDOW = 160;
 
   // unit latencies
   localparam int WRITE_DEPTH = 2;
-  localparam int TREE_LATENCY = 2;
+  localparam int TREE_LATENCY = 3;
   localparam int RECIP_LATENCY = 24;
+
+  // Size the final update window to the update of slot 63, which waits for
+  // the last s pair, the alpha run and the beta run. The 79 cycles cover the
+  // lane pipeline and the update unit's own stages.
+  localparam int FINAL_WINDOW = 79 + TREE_LATENCY + 2 * RECIP_LATENCY;
 
   // sequencer to update unit
   typedef enum logic [1:0] {

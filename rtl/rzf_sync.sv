@@ -1,0 +1,20 @@
+// Two-stage synchronizer
+
+module rzf_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // Every bit is synchronized on its own, so only independent single bits
+  // may share an instance.
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q      <= stage1;
+  end
+
+endmodule

@@ -81,16 +81,15 @@ module rzf_tree (
   logic [1:0][ACC_WIDTH-1:0] half_odd_imag_next;
   logic                      half_valid;
 
+  // Add each pair of lanes with one two-operand adder per part. A running sum
+  // from zero becomes a multi-operand add, which synthesis maps to a ripple
+  // chain of full adders.
   always_comb begin
-    half_even_real_next = '0;
-    half_even_imag_next = '0;
-    half_odd_real_next = '0;
-    half_odd_imag_next = '0;
-    for (int l = 0; l < LANES; l++) begin
-      half_even_real_next[l/HALF] = half_even_real_next[l/HALF] + in_even[l][ACC_WIDTH-1:0];
-      half_even_imag_next[l/HALF] = half_even_imag_next[l/HALF] + in_even[l][2*ACC_WIDTH-1:ACC_WIDTH];
-      half_odd_real_next[l/HALF] = half_odd_real_next[l/HALF] + in_odd[l][ACC_WIDTH-1:0];
-      half_odd_imag_next[l/HALF] = half_odd_imag_next[l/HALF] + in_odd[l][2*ACC_WIDTH-1:ACC_WIDTH];
+    for (int h = 0; h < 2; h++) begin
+      half_even_real_next[h] = in_even[h*HALF][ACC_WIDTH-1:0] + in_even[h*HALF+1][ACC_WIDTH-1:0];
+      half_even_imag_next[h] = in_even[h*HALF][2*ACC_WIDTH-1:ACC_WIDTH] + in_even[h*HALF+1][2*ACC_WIDTH-1:ACC_WIDTH];
+      half_odd_real_next[h] = in_odd[h*HALF][ACC_WIDTH-1:0] + in_odd[h*HALF+1][ACC_WIDTH-1:0];
+      half_odd_imag_next[h] = in_odd[h*HALF][2*ACC_WIDTH-1:ACC_WIDTH] + in_odd[h*HALF+1][2*ACC_WIDTH-1:ACC_WIDTH];
     end
   end
 

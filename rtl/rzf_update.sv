@@ -56,34 +56,28 @@ module rzf_update
     logic signed [47:0] half;
     logic signed [47:0] biased;
     half = 48'sd1 <<< (shift - 1);
-    biased = value[47] ? value + half - 48'sd1 : value + half;
+    biased = value + (value[47] ? half - 48'sd1 : half);
     return biased >>> shift;
   endfunction
 
-  function automatic logic [V_WIDTH-1:0] narrow_v(input logic signed [47:0] value,
-                                                  input int shift);
-    logic signed [47:0] rounded;
-    rounded = round_shift(value, shift);
-    if (rounded > 48'sd32767) begin
+  function automatic logic [V_WIDTH-1:0] saturate_v(input logic signed [31:0] value);
+    if (value > 32'sd32767) begin
       return 16'h7fff;
     end
-    if (rounded < -48'sd32768) begin
+    if (value < -32'sd32768) begin
       return 16'h8000;
     end
-    return rounded[V_WIDTH-1:0];
+    return value[V_WIDTH-1:0];
   endfunction
 
-  function automatic logic [S_WIDTH-1:0] narrow_s(input logic signed [47:0] value,
-                                                  input int shift);
-    logic signed [47:0] rounded;
-    rounded = round_shift(value, shift);
-    if (rounded > 48'sd262143) begin
+  function automatic logic [S_WIDTH-1:0] saturate_s(input logic signed [31:0] value);
+    if (value > 32'sd262143) begin
       return 19'h3ffff;
     end
-    if (rounded < -48'sd262144) begin
+    if (value < -32'sd262144) begin
       return 19'h40000;
     end
-    return rounded[S_WIDTH-1:0];
+    return value[S_WIDTH-1:0];
   endfunction
 
   function automatic logic [VW-1:0] unit_element(input logic [3:0] element,
@@ -136,23 +130,49 @@ module rzf_update
   logic [3:0]             no_layer;
   logic [2*ACC_WIDTH-1:0] no_sum;
   logic [VW-1:0]          no_p;
+  logic                   lm_v;
+  logic [3:0]             lm_layer;
+  logic [2*ACC_WIDTH-1:0] lm_sum;
+  logic [VW-1:0]          lm_p;
+  logic signed [24:0]     lp_hi_re;
+  logic signed [24:0]     lp_hi_im;
+  logic signed [25:0]     lp_lo_re;
+  logic signed [25:0]     lp_lo_im;
   logic                   nm_v;
   logic [3:0]             nm_layer;
   logic [2*ACC_WIDTH-1:0] nm_sum;
   logic [VW-1:0]          nm_p;
   logic signed [32:0]     lp_re;
   logic signed [32:0]     lp_im;
-  logic signed [47:0]     n2_re;
-  logic signed [47:0]     n2_im;
+  logic                   n2_v;
+  logic [3:0]             n2_layer;
+  logic [VW-1:0]          n2_p;
+  logic signed [43:0]     n2_re;
+  logic signed [43:0]     n2_im;
+  logic                   nr_v;
+  logic [3:0]             nr_layer;
+  logic [VW-1:0]          nr_p;
+  logic signed [26:0]     sr_re;
+  logic signed [26:0]     sr_im;
   logic                   na_v;
   logic [3:0]             na_layer;
   logic [VW-1:0]          na_p;
   logic [S_WIDTH-1:0]     s_re;
   logic [S_WIDTH-1:0]     s_im;
-  logic                   dm_v;
-  logic [3:0]             dm_layer;
+  logic                   pm_v;
+  logic [3:0]             pm_layer;
+  logic signed [26:0]     pd_hi_re;
+  logic signed [26:0]     pd_hi_im;
+  logic signed [27:0]     pd_lo_re;
+  logic signed [27:0]     pd_lo_im;
+  logic                   ps_v;
+  logic [3:0]             ps_layer;
   logic signed [34:0]     pd_re;
   logic signed [34:0]     pd_im;
+  logic                   dm_v;
+  logic                   dm_first;
+  logic [3:0]             dm_layer;
+  logic signed [35:0]     pd_sum;
   logic signed [ACC_WIDTH-1:0] d;
   logic                   d_done;
   logic [ACC_WIDTH-1:0]   rho_alpha;
@@ -179,7 +199,7 @@ module rzf_update
   logic                   c_issue;
   logic                   mul_v;
   logic [3:0]             mul_l;
-  logic [QUOT_WIDTH-1:0]  coef;
+  logic [QUOT_WIDTH-1:0]  o_coef;
   logic signed [18:0]     coef_s;
   logic signed [18:0]     alpha_s;
   logic [VW-1:0]          mul_p;
@@ -193,6 +213,19 @@ module rzf_update
   logic [SW-1:0]          o_s;
   logic [VW-1:0]          o_x;
   logic [VW-1:0]          o_r;
+  logic                   pp_v;
+  logic                   pp_dir;
+  logic [3:0]             pp_l;
+  logic signed [26:0]     mp_hi_re;
+  logic signed [26:0]     mp_hi_im;
+  logic signed [27:0]     mp_lo_re;
+  logic signed [27:0]     mp_lo_im;
+  logic signed [27:0]     ms_hi_re;
+  logic signed [27:0]     ms_hi_im;
+  logic signed [29:0]     ms_lo_re;
+  logic signed [29:0]     ms_lo_im;
+  logic [VW-1:0]          pp_x;
+  logic [VW-1:0]          pp_r;
   logic                   m_v;
   logic                   m_dir;
   logic [3:0]             m_l;
@@ -202,23 +235,39 @@ module rzf_update
   logic signed [37:0]     ms_im;
   logic [VW-1:0]          m_x;
   logic [VW-1:0]          m_r;
-  logic signed [47:0]     xa_re;
-  logic signed [47:0]     xa_im;
-  logic signed [47:0]     ra_re;
-  logic signed [47:0]     ra_im;
+  logic                   exact_v;
+  logic                   exact_dir;
+  logic [3:0]             exact_l;
+  logic signed [35:0]     xa_re;
+  logic signed [35:0]     xa_im;
+  logic signed [38:0]     ra_re;
+  logic signed [38:0]     ra_im;
+  logic                   round_v;
+  logic                   round_dir;
+  logic [3:0]             round_l;
+  logic signed [22:0]     xr_re;
+  logic signed [22:0]     xr_im;
+  logic signed [29:0]     rr_re;
+  logic signed [29:0]     rr_im;
   logic                   n_v;
   logic                   n_dir;
   logic [3:0]             n_l;
   logic [VW-1:0]          n_x;
   logic [VW-1:0]          n_r;
-  logic                   w_v;
-  logic [3:0]             w_l;
-  logic [VW-1:0]          w_x;
-  logic [VW-1:0]          w_r;
   logic                   q_v;
   logic [3:0]             q_l;
+  logic signed [23:0]     sq_hi_re;
+  logic signed [23:0]     sq_hi_im;
+  logic signed [24:0]     sq_lo_re;
+  logic signed [24:0]     sq_lo_im;
+  logic                   sq_v;
+  logic [3:0]             sq_l;
   logic [31:0]            sq_re;
   logic [31:0]            sq_im;
+  logic                   rs_v;
+  logic                   rs_first;
+  logic [3:0]             rs_l;
+  logic [31:0]            sq_sum;
   logic [ACC_WIDTH-1:0]   rho_acc;
   logic                   rho_done;
   logic [ACC_WIDTH-1:0]   rho_old;
@@ -418,52 +467,100 @@ module rzf_update
     no_p <= step_p;
   end
 
+  // Split every product on the upper and lower part of one operand and sum
+  // the two partial products in the next stage, so that no cycle holds both
+  // a multiplier and a wide adder.
+
   // multiply lambda p
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      lm_v <= 1'b0;
+    end else begin
+      lm_v <= no_v;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    lm_layer <= no_layer;
+    lm_sum <= no_sum;
+    lm_p <= no_p;
+    lp_hi_re <= lambda_s * $signed(no_p[15:8]);
+    lp_hi_im <= lambda_s * $signed(no_p[31:24]);
+    lp_lo_re <= lambda_s * $signed({1'b0, no_p[7:0]});
+    lp_lo_im <= lambda_s * $signed({1'b0, no_p[23:16]});
+  end
+
+  // sum lambda p
   always_ff @(posedge gclk) begin
     if (rst) begin
       nm_v <= 1'b0;
     end else begin
-      nm_v <= no_v;
+      nm_v <= lm_v;
     end
   end
 
   always_ff @(posedge gclk) begin
-    nm_layer <= no_layer;
-    nm_sum <= no_sum;
-    nm_p <= no_p;
-    lp_re <= lambda_s * $signed(no_p[15:0]);
-    lp_im <= lambda_s * $signed(no_p[31:16]);
+    nm_layer <= lm_layer;
+    nm_sum <= lm_sum;
+    nm_p <= lm_p;
+    lp_re <= (33'(lp_hi_re) <<< 8) + 33'(lp_lo_re);
+    lp_im <= (33'(lp_hi_im) <<< 8) + 33'(lp_lo_im);
   end
 
-  // narrow s (N2)
-  always_comb begin
-    n2_re = 48'($signed(nm_sum[39:0]));
-    n2_im = 48'($signed(nm_sum[79:40]));
-    n2_re = (n2_re <<< 3) + 48'(lp_re);
-    n2_im = (n2_im <<< 3) + 48'(lp_im);
+  // add the tree sum and lambda p (N2)
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      n2_v <= 1'b0;
+    end else begin
+      n2_v <= nm_v;
+    end
   end
 
+  always_ff @(posedge gclk) begin
+    n2_layer <= nm_layer;
+    n2_p <= nm_p;
+    n2_re <= (44'($signed(nm_sum[39:0])) <<< 3) + 44'(lp_re);
+    n2_im <= (44'($signed(nm_sum[79:40])) <<< 3) + 44'(lp_im);
+  end
+
+  // round s (N2)
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      nr_v <= 1'b0;
+    end else begin
+      nr_v <= n2_v;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    nr_layer <= n2_layer;
+    nr_p <= n2_p;
+    sr_re <= 27'(round_shift(48'(n2_re), 18));
+    sr_im <= 27'(round_shift(48'(n2_im), 18));
+  end
+
+  // saturate s (N2)
   always_ff @(posedge gclk) begin
     if (rst) begin
       na_v <= 1'b0;
     end else begin
-      na_v <= nm_v;
+      na_v <= nr_v;
     end
   end
 
   always_ff @(posedge gclk) begin
-    na_layer <= nm_layer;
-    na_p <= nm_p;
-    s_re <= narrow_s(n2_re, 18);
-    s_im <= narrow_s(n2_im, 18);
+    na_layer <= nr_layer;
+    na_p <= nr_p;
+    s_re <= saturate_s(32'(sr_re));
+    s_im <= saturate_s(32'(sr_im));
   end
 
   // store s and multiply p s
   always_ff @(posedge gclk) begin
     if (rst) begin
-      dm_v <= 1'b0;
+      pm_v <= 1'b0;
     end else begin
-      dm_v <= na_v;
+      pm_v <= na_v;
     end
   end
 
@@ -471,9 +568,41 @@ module rzf_update
     if (na_v) begin
       sbuf[arr_bank][na_layer] <= {s_im, s_re};
     end
-    dm_layer <= na_layer;
-    pd_re <= $signed(na_p[15:0]) * $signed(s_re);
-    pd_im <= $signed(na_p[31:16]) * $signed(s_im);
+    pm_layer <= na_layer;
+    pd_hi_re <= $signed(na_p[15:8]) * $signed(s_re);
+    pd_hi_im <= $signed(na_p[31:24]) * $signed(s_im);
+    pd_lo_re <= $signed({1'b0, na_p[7:0]}) * $signed(s_re);
+    pd_lo_im <= $signed({1'b0, na_p[23:16]}) * $signed(s_im);
+  end
+
+  // sum p s
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      ps_v <= 1'b0;
+    end else begin
+      ps_v <= pm_v;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    ps_layer <= pm_layer;
+    pd_re <= (35'(pd_hi_re) <<< 8) + 35'(pd_lo_re);
+    pd_im <= (35'(pd_hi_im) <<< 8) + 35'(pd_lo_im);
+  end
+
+  // add the real and imaginary terms of d
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      dm_v <= 1'b0;
+    end else begin
+      dm_v <= ps_v;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    dm_first <= ps_layer == 4'd0;
+    dm_layer <= ps_layer;
+    pd_sum <= 36'(pd_re) + 36'(pd_im);
   end
 
   // accumulate d
@@ -487,7 +616,7 @@ module rzf_update
 
   always_ff @(posedge gclk) begin
     if (dm_v) begin
-      d <= (dm_layer == 4'd0 ? '0 : d) + ACC_WIDTH'(pd_re) + ACC_WIDTH'(pd_im);
+      d <= (dm_first ? '0 : d) + ACC_WIDTH'(pd_sum);
     end
   end
 
@@ -641,8 +770,7 @@ module rzf_update
   assign c_issue = upd_state == UPD_DIRECTION;
   assign mul_v = a_v[2] || c_issue;
   assign mul_l = c_issue ? c_count : a_l[2];
-  assign coef = o_dir ? beta : alpha;
-  assign coef_s = $signed({1'b0, coef});
+  assign coef_s = $signed({1'b0, o_coef});
   assign alpha_s = $signed({1'b0, alpha});
   assign mul_p = pbuf[upd_bank][mul_l];
   assign mul_s = sbuf[upd_bank][mul_l];
@@ -652,15 +780,14 @@ module rzf_update
   always_ff @(posedge gclk) begin
     if (rst) begin
       o_v <= 1'b0;
-      m_v <= 1'b0;
     end else begin
       o_v <= mul_v;
-      m_v <= o_v;
     end
   end
 
   always_ff @(posedge gclk) begin
     o_dir <= c_issue;
+    o_coef <= c_issue ? beta : alpha;
     o_l <= mul_l;
     o_p <= mul_p;
     o_s <= mul_s;
@@ -668,71 +795,121 @@ module rzf_update
     o_r <= r_in;
   end
 
+  // multiply coef p and alpha s
   always_ff @(posedge gclk) begin
-    m_dir <= o_dir;
-    m_l <= o_l;
-    mp_re <= coef_s * $signed(o_p[15:0]);
-    mp_im <= coef_s * $signed(o_p[31:16]);
-    ms_re <= alpha_s * $signed(o_s[18:0]);
-    ms_im <= alpha_s * $signed(o_s[37:19]);
-    m_x <= o_x;
-    m_r <= o_r;
+    if (rst) begin
+      pp_v <= 1'b0;
+    end else begin
+      pp_v <= o_v;
+    end
   end
 
-  // narrow x (N3) or p (N5), and r (N4)
-  always_comb begin
-    xa_re = 48'($signed(m_x[15:0]));
-    xa_im = 48'($signed(m_x[31:16]));
-    ra_re = 48'($signed(m_r[15:0]));
-    ra_im = 48'($signed(m_r[31:16]));
-    xa_re = (xa_re <<< 14) + 48'(mp_re);
-    xa_im = (xa_im <<< 14) + 48'(mp_im);
-    ra_re = (ra_re <<< 10) - 48'(ms_re);
-    ra_im = (ra_im <<< 10) - 48'(ms_im);
+  always_ff @(posedge gclk) begin
+    pp_dir <= o_dir;
+    pp_l <= o_l;
+    mp_hi_re <= coef_s * $signed(o_p[15:8]);
+    mp_hi_im <= coef_s * $signed(o_p[31:24]);
+    mp_lo_re <= coef_s * $signed({1'b0, o_p[7:0]});
+    mp_lo_im <= coef_s * $signed({1'b0, o_p[23:16]});
+    ms_hi_re <= alpha_s * $signed(o_s[18:10]);
+    ms_hi_im <= alpha_s * $signed(o_s[37:29]);
+    ms_lo_re <= alpha_s * $signed({1'b0, o_s[9:0]});
+    ms_lo_im <= alpha_s * $signed({1'b0, o_s[28:19]});
+    pp_x <= o_x;
+    pp_r <= o_r;
   end
 
+  // sum coef p and alpha s
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      m_v <= 1'b0;
+    end else begin
+      m_v <= pp_v;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    m_dir <= pp_dir;
+    m_l <= pp_l;
+    mp_re <= (35'(mp_hi_re) <<< 8) + 35'(mp_lo_re);
+    mp_im <= (35'(mp_hi_im) <<< 8) + 35'(mp_lo_im);
+    ms_re <= (38'(ms_hi_re) <<< 10) + 38'(ms_lo_re);
+    ms_im <= (38'(ms_hi_im) <<< 10) + 38'(ms_lo_im);
+    m_x <= pp_x;
+    m_r <= pp_r;
+  end
+
+  // add x or r' (N3, N5) and r (N4)
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      exact_v <= 1'b0;
+    end else begin
+      exact_v <= m_v;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    exact_dir <= m_dir;
+    exact_l <= m_l;
+    xa_re <= (36'($signed(m_x[15:0])) <<< 14) + 36'(mp_re);
+    xa_im <= (36'($signed(m_x[31:16])) <<< 14) + 36'(mp_im);
+    ra_re <= (39'($signed(m_r[15:0])) <<< 10) - 39'(ms_re);
+    ra_im <= (39'($signed(m_r[31:16])) <<< 10) - 39'(ms_im);
+  end
+
+  // round x (N3) or p (N5), and r (N4)
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      round_v <= 1'b0;
+    end else begin
+      round_v <= exact_v;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    round_dir <= exact_dir;
+    round_l <= exact_l;
+    xr_re <= 23'(round_shift(48'(xa_re), 14));
+    xr_im <= 23'(round_shift(48'(xa_im), 14));
+    rr_re <= 30'(round_shift(48'(ra_re), 10));
+    rr_im <= 30'(round_shift(48'(ra_im), 10));
+  end
+
+  // saturate x or p, and r
   always_ff @(posedge gclk) begin
     if (rst) begin
       n_v <= 1'b0;
     end else begin
-      n_v <= m_v;
+      n_v <= round_v;
     end
   end
 
   always_ff @(posedge gclk) begin
-    n_dir <= m_dir;
-    n_l <= m_l;
-    n_x <= {narrow_v(xa_im, 14), narrow_v(xa_re, 14)};
-    n_r <= {narrow_v(ra_im, 10), narrow_v(ra_re, 10)};
+    n_dir <= round_dir;
+    n_l <= round_l;
+    n_x <= {saturate_v(32'(xr_im)), saturate_v(32'(xr_re))};
+    n_r <= {saturate_v(32'(rr_im)), saturate_v(32'(rr_re))};
   end
 
-  // Write x and r one cycle later, so that a write never meets a read
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      w_v <= 1'b0;
-    end else begin
-      w_v <= n_v && !n_dir;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    w_l <= n_l;
-    w_x <= n_x;
-    w_r <= n_r;
-  end
-
-  assign sol_wr = w_v;
-  assign res_wr = w_v;
+  // Write x and r straight from the saturation stage. The reads fall on even
+  // cycles of the step and their results arrive here nine cycles later, so a
+  // write never meets a read.
+  assign sol_wr = n_v && !n_dir;
+  assign res_wr = sol_wr;
   assign dir_wr = n_v && n_dir;
 
-  // accumulate rho
+  // square r'
   always_ff @(posedge gclk) begin
     if (rst) begin
       q_v <= 1'b0;
+      sq_v <= 1'b0;
+      rs_v <= 1'b0;
       rho_done <= 1'b0;
     end else begin
       q_v <= n_v && !n_dir;
-      rho_done <= q_v && q_l == 4'd15;
+      sq_v <= q_v;
+      rs_v <= sq_v;
+      rho_done <= rs_v && rs_l == 4'd15;
     end
   end
 
@@ -741,10 +918,26 @@ module rzf_update
       rbuf[n_l] <= n_r;
     end
     q_l <= n_l;
-    sq_re <= $signed(n_r[15:0]) * $signed(n_r[15:0]);
-    sq_im <= $signed(n_r[31:16]) * $signed(n_r[31:16]);
-    if (q_v) begin
-      rho_acc <= (q_l == 4'd0 ? '0 : rho_acc) + ACC_WIDTH'(sq_re) + ACC_WIDTH'(sq_im);
+    sq_hi_re <= $signed(n_r[15:8]) * $signed(n_r[15:0]);
+    sq_hi_im <= $signed(n_r[31:24]) * $signed(n_r[31:16]);
+    sq_lo_re <= $signed({1'b0, n_r[7:0]}) * $signed(n_r[15:0]);
+    sq_lo_im <= $signed({1'b0, n_r[23:16]}) * $signed(n_r[31:16]);
+  end
+
+  // sum the squares
+  always_ff @(posedge gclk) begin
+    sq_l <= q_l;
+    sq_re <= (32'(sq_hi_re) <<< 8) + 32'(sq_lo_re);
+    sq_im <= (32'(sq_hi_im) <<< 8) + 32'(sq_lo_im);
+    rs_first <= sq_l == 4'd0;
+    rs_l <= sq_l;
+    sq_sum <= sq_re + sq_im;
+  end
+
+  // accumulate rho
+  always_ff @(posedge gclk) begin
+    if (rs_v) begin
+      rho_acc <= (rs_first ? '0 : rho_acc) + ACC_WIDTH'(sq_sum);
     end
     if (rho_done) begin
       rho_store[upd_layer] <= rho_acc;
@@ -783,15 +976,15 @@ module rzf_update
     end
     dir_wd <= n_x;
     if (sol_wr) begin
-      sol_addr <= {upd_layer, w_l};
+      sol_addr <= {upd_layer, n_l};
     end else if (sol_rd) begin
       sol_addr <= {upd_layer, a_count[4:1]};
     end else begin
       sol_addr <= bc_addr;
     end
-    sol_wd <= w_x;
-    res_addr <= res_wr ? {upd_layer, w_l} : {upd_layer, a_count[4:1]};
-    res_wd <= w_r;
+    sol_wd <= n_x;
+    res_addr <= res_wr ? {upd_layer, n_l} : {upd_layer, a_count[4:1]};
+    res_wd <= n_r;
   end
 
   rzf_sram_256x32 u_residual (

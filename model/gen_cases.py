@@ -18,6 +18,8 @@ SCALE = 0.125
 
 SINGLE_ROW_LAYER = 6
 ZERO_ROW_LAYER = 9
+TWIN_SPREAD = 16
+TINY_PART = 4
 
 
 def to_lambda(value):
@@ -63,6 +65,34 @@ def single_row_channel():
     return channel
 
 
+def twin_row_channel(rng):
+    # Rows 0 and 1 differ by at most TWIN_SPREAD, which leaves H H^H nearly
+    # singular, so that x, r, p and the weights all reach both limits.
+    channel = random_channel(rng)
+    channel[1] = [(clip_part(re + rng.randint(-TWIN_SPREAD, TWIN_SPREAD)),
+                   clip_part(im + rng.randint(-TWIN_SPREAD, TWIN_SPREAD))) for re, im in channel[0]]
+    return channel
+
+
+def repeated_row_channel(rng):
+    def part():
+        return model.H_LIMITS[1] if rng.getrandbits(1) else model.H_LIMITS[0]
+
+    row = [(part(), part()) for _ in range(model.ANTENNAS)]
+    return [list(row) for _ in range(model.LAYERS)]
+
+
+def tiny_channel(rng):
+    def part():
+        return TINY_PART if rng.getrandbits(1) else -TINY_PART
+
+    return [[(part(), part()) for _ in range(model.ANTENNAS)] for _ in range(model.LAYERS)]
+
+
+def clip_part(value):
+    return max(model.H_LIMITS[0], min(model.H_LIMITS[1], value))
+
+
 def workload_subbands():
     rng = random.Random(1001)
     subbands = []
@@ -98,12 +128,21 @@ def corner_b_subbands():
             (single_row_channel(), 0)]
 
 
+def corner_c_subbands():
+    rng = random.Random(1007)
+    twin = twin_row_channel(rng)
+    repeated = repeated_row_channel(rng)
+    tiny = tiny_channel(rng)
+    return [(repeated, to_lambda(0.5)), (twin, 0), (tiny, 16)]
+
+
 CASES = [
     ("workload", workload_subbands, True),
     ("stalls", stalls_subbands, True),
     ("lambda_pair", lambda_pair_subbands, True),
     ("corner_a", corner_a_subbands, False),
     ("corner_b", corner_b_subbands, False),
+    ("corner_c", corner_c_subbands, False),
 ]
 
 

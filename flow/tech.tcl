@@ -1,0 +1,29 @@
+# fulmar_rzf libraries and parasitics
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+# Read Liberty for the slow and fast corners in the flow's Vt flavours
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt $::env(REPAIR_VT) {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${tag}_nldm_*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach macro {fakeram_256x64 fakeram7_256x32} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+
+  # Read the RVT buffers only for the port driver of the constraints; no RVT cell is used
+  read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*]
+}
+
+# Keep out the platform's weak cells, DFFHQx4 and every RVT cell
+set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_R]
+
+# Estimate wires on the layers that carry them: signals mostly on M2 to M5,
+# the clock on M5 (19 ohm/um, where the platform assumes 51)
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {M2 M3 M4 M5}
+set_wire_rc -clock -layer M5

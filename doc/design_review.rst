@@ -56,15 +56,15 @@ the second.
      - serious
      - α = 0 when d is not above 0 and β = 0 when ρ is 0, without starting the
        reciprocal, which returns a normalized mantissa and a shift.
-     - bench run corners (cases corner_a and corner_b); model self-check
+     - bench runs corner_a and corner_b; model self-check
    * - R6
      - A sink that raises wout_ready only after wout_valid keeps the block
        frozen from reset, and valid never rises.
      - serious
      - The interface specification states that wout_ready must not wait for
        wout_valid, and that every low cycle stops the computation.
-     - bench run freeze (ready low through a compute phase with no beat
-       pending)
+     - bench run freeze (ready low for 3,000 cycles of a compute phase with
+       no beat pending)
    * - R7
      - The m = 7 sweep ends at phase-2 cycle 255, so reading p[14] and p[15]
        for the last s pair would take the direction SRAM from the broadcast in
@@ -78,7 +78,8 @@ the second.
        the register port's 45%.
      - serious
      - The limits give reg_* 45% in both modes.
-     - signoff run --early, sdc items for reg_* in mode shift
+     - signoff run --early on the placed database (CI), sdc items for reg_*
+       in mode shift
    * - R9
      - A core of about 152 x 109 um leaves about 94 um under the keep-out for
        two 42 um SRAMs, so the platform's 10 um halo does not fit.
@@ -94,7 +95,7 @@ the second.
      - serious
      - s has its own format, Q9.10, so that p^H s stays exact in 40 bits. The
        model compares its weights with a floating-point solve.
-     - bench run corners (case corner_b, single row); model check against the
+     - bench run corner_b (single row); model check against the
        floating-point solve
    * - S2
      - A job start or a loaded subband signalled by a one-cycle pulse while the
@@ -102,5 +103,5 @@ the second.
      - serious
      - Every event to a frozen unit is a level held until that unit takes it
        at a clocked edge.
-     - bench run freeze (job started with ready low, ready dropped at each
-       offset around beat 511)
+     - bench runs freeze (job started with ready low) and start_stalls (a
+       low ready at each offset from -6 to +4 cycles around beat 511)

@@ -460,3 +460,46 @@ drivers and loads                              BUFx2_ASAP7_75t_R at every input,
 static IR drop                                 3% a rail at the typical corner, with 3 mW for each SRAM
 Vt                                             LVT for flops and clock buffers, SLVT on at most 25% of cells
 =============================================  ===============================================================
+
+Size
+----
+
+The planned size of about 50,000 placed cells was an estimate from the plan.
+The first synthesis of the full-size RTL (commit 0d68bb9, hierarchical Yosys
+count by ``make units``) gives the cells below, so this count is the planned
+size. Nothing is padded or cut to reach another figure.
+
+==============  =========  ==========  =======  ======
+unit            instances  cells each  cells    flops
+==============  =========  ==========  =======  ======
+rzf_lane        4          10,507      42,030   6,472
+rzf_update      1          37,402      37,402   5,100
+rzf_tree        1          4,305       4,305    803
+rzf_wout        1          2,996       2,996    754
+rzf_recip       1          2,528       2,528    272
+rzf_chin        1          2,050       2,050    558
+rzf_regs        1          576         576      153
+rzf_seq         1          243         243      70
+wrappers        28         --          44       10
+total                                  92,174   14,192
+==============  =========  ==========  =======  ======
+
+The flow's flat synthesis of commit 79495ea, with the update unit's
+arithmetic in two stages and ABC's delay target at 650 ps, gives 116,164 cells
+with 15,266 flops, and 119,387 cells after placement and repair (run
+place_e).
+
+The update unit is the largest single unit. Its p, s and r buffers and the ρ
+store are flops (about 3,400), each with a load enable and a 16-way read
+multiplexer, beside ten multipliers. The lanes hold 1,500 flops each, most of
+them the q store and the three multiplier pipeline stages.
+
+Outline
+~~~~~~~
+
+The outline follows the synthesized area at 54% utilization: cell area with
+the scan flops' growth plus the 3,862 um2 of macros, over the core area, at
+1.4:1. For the committed RTL the flow derives a die of about 230 x 165 um
+(floorplan check of each run in the runs table). The east stack of two 42 um
+SRAMs then fits below the keep-out with room to spare, so the fallback of
+placing lanes 2 and 3 side by side is not needed.

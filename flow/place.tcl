@@ -24,8 +24,8 @@ estimate_parasitics -placement
 file mkdir build/flow/reports
 set slow_wns [sta::worst_slack -max -corner slow]
 set slow_tns [sta::total_negative_slack -max -corner slow]
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-  -format end > build/flow/reports/place_worst_endpoints.txt
+report_checks -path_delay max -corner slow -path_group core_clk -group_path_count 10 \
+  -endpoint_path_count 1 -format summary > build/flow/reports/place_worst_endpoints.txt
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1 > build/flow/reports/place_worst_paths.txt
 report_design_area

@@ -21,7 +21,7 @@ hierarchy -check -top fulmar_rzf
 # Synthesize without flattening
 synth -top fulmar_rzf -noabc
 dfflibmap {*}$lib_args {*}$dont_use
-abc -D 1017.2 {*}$lib_args {*}$dont_use
+abc -D $::env(ABC_CLOCK_PERIOD_IN_PS) {*}$lib_args {*}$dont_use
 opt_clean -purge
 
 tee -q -o build/flow/units.json stat -json {*}$lib_args

@@ -29,9 +29,9 @@ package rzf_pkg;
   localparam int RECIP_LATENCY = 24;
 
   // Size the final update window to the update of slot 63, which waits for
-  // the last s pair, the alpha run and the beta run. The 92 cycles cover the
+  // the last s pair, the alpha run and the beta run. The 89 cycles cover the
   // lane pipeline and the update unit's own stages.
-  localparam int FINAL_WINDOW = 92 + TREE_LATENCY + 2 * RECIP_LATENCY;
+  localparam int FINAL_WINDOW = 89 + TREE_LATENCY + 2 * RECIP_LATENCY;
 
   // sequencer to update unit
   typedef enum logic [1:0] {

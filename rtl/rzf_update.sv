@@ -38,6 +38,7 @@ module rzf_update
 
   localparam int VW = 2 * V_WIDTH;
   localparam int SW = 2 * S_WIDTH;
+  localparam int PW = 2 * S_WIDTH;
   localparam logic [VW-1:0] UNIT_ELEMENT = VW'(1 << 14);
   localparam logic [ACC_WIDTH-1:0] RHO_START = ACC_WIDTH'(1) << 28;
 
@@ -49,15 +50,48 @@ module rzf_update
     UPD_DRAIN
   } upd_state_t;
 
-  // Round to nearest with ties away from zero. The shift is a constant at
-  // every call.
-  function automatic logic signed [47:0] round_shift(input logic signed [47:0] value,
-                                                      input int shift);
-    logic signed [47:0] half;
-    logic signed [47:0] biased;
-    half = 48'sd1 <<< (shift - 1);
-    biased = value + (value[47] ? half - 48'sd1 : half);
-    return biased >>> shift;
+  // Reduce the partial products of a * b, plus an addend, to a sum word and a
+  // carry word with 3:2 compressors, so that the product costs a single
+  // carry-propagate add in the next stage. The top bit of b, at b_width - 1,
+  // weighs negative.
+  function automatic logic [2*PW-1:0] carry_save(input logic signed [18:0] a,
+                                                 input logic signed [18:0] b,
+                                                 input int b_width,
+                                                 input logic [PW-1:0] addend);
+    logic [PW-1:0] rows [21];
+    logic [PW-1:0] x;
+    logic [PW-1:0] y;
+    logic [PW-1:0] z;
+    int count;
+    int next;
+
+    // form the rows, negating the top one as ~a + 1
+    for (int i = 0; i < b_width - 1; i++) begin
+      rows[i] = b[i] ? PW'(a) << i : '0;
+    end
+    rows[b_width - 1] = b[b_width - 1] ? PW'(~a) << (b_width - 1) : '0;
+    rows[b_width] = PW'(b[b_width - 1]) << (b_width - 1);
+    rows[b_width + 1] = addend;
+    count = b_width + 2;
+
+    // compress three rows into two until two are left
+    while (count > 2) begin
+      next = 0;
+      for (int j = 0; j + 2 < count; j += 3) begin
+        x = rows[j];
+        y = rows[j + 1];
+        z = rows[j + 2];
+        rows[next] = x ^ y ^ z;
+        rows[next + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+        next += 2;
+      end
+      for (int j = count - count % 3; j < count; j++) begin
+        rows[next] = rows[j];
+        next++;
+      end
+      count = next;
+    end
+    return {rows[1], rows[0]};
   endfunction
 
   function automatic logic [V_WIDTH-1:0] saturate_v(input logic signed [31:0] value);
@@ -134,10 +168,8 @@ module rzf_update
   logic [3:0]             lm_layer;
   logic [2*ACC_WIDTH-1:0] lm_sum;
   logic [VW-1:0]          lm_p;
-  logic signed [24:0]     lp_hi_re;
-  logic signed [24:0]     lp_hi_im;
-  logic signed [25:0]     lp_lo_re;
-  logic signed [25:0]     lp_lo_im;
+  logic [2*PW-1:0]        lp_cs_re;
+  logic [2*PW-1:0]        lp_cs_im;
   logic                   nm_v;
   logic [3:0]             nm_layer;
   logic [2*ACC_WIDTH-1:0] nm_sum;
@@ -147,13 +179,10 @@ module rzf_update
   logic                   n2_v;
   logic [3:0]             n2_layer;
   logic [VW-1:0]          n2_p;
-  logic signed [43:0]     n2_re;
-  logic signed [43:0]     n2_im;
-  logic                   nr_v;
-  logic [3:0]             nr_layer;
-  logic [VW-1:0]          nr_p;
-  logic signed [26:0]     sr_re;
-  logic signed [26:0]     sr_im;
+  logic signed [25:0]     n2_up_re;
+  logic signed [25:0]     n2_up_im;
+  logic signed [25:0]     n2_down_re;
+  logic signed [25:0]     n2_down_im;
   logic                   na_v;
   logic [3:0]             na_layer;
   logic [VW-1:0]          na_p;
@@ -161,10 +190,8 @@ module rzf_update
   logic [S_WIDTH-1:0]     s_im;
   logic                   pm_v;
   logic [3:0]             pm_layer;
-  logic signed [26:0]     pd_hi_re;
-  logic signed [26:0]     pd_hi_im;
-  logic signed [27:0]     pd_lo_re;
-  logic signed [27:0]     pd_lo_im;
+  logic [2*PW-1:0]        pd_cs_re;
+  logic [2*PW-1:0]        pd_cs_im;
   logic                   ps_v;
   logic [3:0]             ps_layer;
   logic signed [34:0]     pd_re;
@@ -216,14 +243,10 @@ module rzf_update
   logic                   pp_v;
   logic                   pp_dir;
   logic [3:0]             pp_l;
-  logic signed [26:0]     mp_hi_re;
-  logic signed [26:0]     mp_hi_im;
-  logic signed [27:0]     mp_lo_re;
-  logic signed [27:0]     mp_lo_im;
-  logic signed [27:0]     ms_hi_re;
-  logic signed [27:0]     ms_hi_im;
-  logic signed [29:0]     ms_lo_re;
-  logic signed [29:0]     ms_lo_im;
+  logic [2*PW-1:0]        mp_cs_re;
+  logic [2*PW-1:0]        mp_cs_im;
+  logic [2*PW-1:0]        ms_cs_re;
+  logic [2*PW-1:0]        ms_cs_im;
   logic [VW-1:0]          pp_x;
   logic [VW-1:0]          pp_r;
   logic                   m_v;
@@ -238,28 +261,27 @@ module rzf_update
   logic                   exact_v;
   logic                   exact_dir;
   logic [3:0]             exact_l;
-  logic signed [35:0]     xa_re;
-  logic signed [35:0]     xa_im;
-  logic signed [38:0]     ra_re;
-  logic signed [38:0]     ra_im;
-  logic                   round_v;
-  logic                   round_dir;
-  logic [3:0]             round_l;
-  logic signed [22:0]     xr_re;
-  logic signed [22:0]     xr_im;
-  logic signed [29:0]     rr_re;
-  logic signed [29:0]     rr_im;
+  logic signed [21:0]     xa_up_re;
+  logic signed [21:0]     xa_up_im;
+  logic signed [21:0]     xa_down_re;
+  logic signed [21:0]     xa_down_im;
+  logic signed [28:0]     ra_up_re;
+  logic signed [28:0]     ra_up_im;
+  logic signed [28:0]     ra_down_re;
+  logic signed [28:0]     ra_down_im;
   logic                   n_v;
   logic                   n_dir;
   logic [3:0]             n_l;
   logic [VW-1:0]          n_x;
   logic [VW-1:0]          n_r;
+  logic                   w_v;
+  logic [3:0]             w_l;
+  logic [VW-1:0]          w_x;
+  logic [VW-1:0]          w_r;
   logic                   q_v;
   logic [3:0]             q_l;
-  logic signed [23:0]     sq_hi_re;
-  logic signed [23:0]     sq_hi_im;
-  logic signed [24:0]     sq_lo_re;
-  logic signed [24:0]     sq_lo_im;
+  logic [2*PW-1:0]        sq_cs_re;
+  logic [2*PW-1:0]        sq_cs_im;
   logic                   sq_v;
   logic [3:0]             sq_l;
   logic [31:0]            sq_re;
@@ -467,9 +489,11 @@ module rzf_update
     no_p <= step_p;
   end
 
-  // Split every product on the upper and lower part of one operand and sum
-  // the two partial products in the next stage, so that no cycle holds both
-  // a multiplier and a wide adder.
+  // Round to nearest with ties away from zero by forming each sum twice, with
+  // the offsets 2^(n-1) and 2^(n-1) - 1, and keeping the second when it is
+  // negative. Rounding then needs no carry chain of its own. For N2 the
+  // offset 2^17 - 1 rides on lambda p, and the missing 1 fills bit 0 of the
+  // shifted tree sum.
 
   // multiply lambda p
   always_ff @(posedge gclk) begin
@@ -484,10 +508,8 @@ module rzf_update
     lm_layer <= no_layer;
     lm_sum <= no_sum;
     lm_p <= no_p;
-    lp_hi_re <= lambda_s * $signed(no_p[15:8]);
-    lp_hi_im <= lambda_s * $signed(no_p[31:24]);
-    lp_lo_re <= lambda_s * $signed({1'b0, no_p[7:0]});
-    lp_lo_im <= lambda_s * $signed({1'b0, no_p[23:16]});
+    lp_cs_re <= carry_save(19'(lambda_s), 19'($signed(no_p[15:0])), V_WIDTH, PW'((1 << 17) - 1));
+    lp_cs_im <= carry_save(19'(lambda_s), 19'($signed(no_p[31:16])), V_WIDTH, PW'((1 << 17) - 1));
   end
 
   // sum lambda p
@@ -503,8 +525,8 @@ module rzf_update
     nm_layer <= lm_layer;
     nm_sum <= lm_sum;
     nm_p <= lm_p;
-    lp_re <= (33'(lp_hi_re) <<< 8) + 33'(lp_lo_re);
-    lp_im <= (33'(lp_hi_im) <<< 8) + 33'(lp_lo_im);
+    lp_re <= 33'(lp_cs_re[PW-1:0] + lp_cs_re[2*PW-1:PW]);
+    lp_im <= 33'(lp_cs_im[PW-1:0] + lp_cs_im[2*PW-1:PW]);
   end
 
   // add the tree sum and lambda p (N2)
@@ -519,40 +541,26 @@ module rzf_update
   always_ff @(posedge gclk) begin
     n2_layer <= nm_layer;
     n2_p <= nm_p;
-    n2_re <= (44'($signed(nm_sum[39:0])) <<< 3) + 44'(lp_re);
-    n2_im <= (44'($signed(nm_sum[79:40])) <<< 3) + 44'(lp_im);
+    n2_up_re <= 26'((44'($signed({nm_sum[39:0], 3'b001})) + 44'(lp_re)) >>> 18);
+    n2_up_im <= 26'((44'($signed({nm_sum[79:40], 3'b001})) + 44'(lp_im)) >>> 18);
+    n2_down_re <= 26'((44'($signed({nm_sum[39:0], 3'b000})) + 44'(lp_re)) >>> 18);
+    n2_down_im <= 26'((44'($signed({nm_sum[79:40], 3'b000})) + 44'(lp_im)) >>> 18);
   end
 
-  // round s (N2)
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      nr_v <= 1'b0;
-    end else begin
-      nr_v <= n2_v;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    nr_layer <= n2_layer;
-    nr_p <= n2_p;
-    sr_re <= 27'(round_shift(48'(n2_re), 18));
-    sr_im <= 27'(round_shift(48'(n2_im), 18));
-  end
-
-  // saturate s (N2)
+  // round and saturate s (N2)
   always_ff @(posedge gclk) begin
     if (rst) begin
       na_v <= 1'b0;
     end else begin
-      na_v <= nr_v;
+      na_v <= n2_v;
     end
   end
 
   always_ff @(posedge gclk) begin
-    na_layer <= nr_layer;
-    na_p <= nr_p;
-    s_re <= saturate_s(32'(sr_re));
-    s_im <= saturate_s(32'(sr_im));
+    na_layer <= n2_layer;
+    na_p <= n2_p;
+    s_re <= saturate_s(32'(n2_down_re[25] ? n2_down_re : n2_up_re));
+    s_im <= saturate_s(32'(n2_down_im[25] ? n2_down_im : n2_up_im));
   end
 
   // store s and multiply p s
@@ -569,10 +577,8 @@ module rzf_update
       sbuf[arr_bank][na_layer] <= {s_im, s_re};
     end
     pm_layer <= na_layer;
-    pd_hi_re <= $signed(na_p[15:8]) * $signed(s_re);
-    pd_hi_im <= $signed(na_p[31:24]) * $signed(s_im);
-    pd_lo_re <= $signed({1'b0, na_p[7:0]}) * $signed(s_re);
-    pd_lo_im <= $signed({1'b0, na_p[23:16]}) * $signed(s_im);
+    pd_cs_re <= carry_save($signed(s_re), 19'($signed(na_p[15:0])), V_WIDTH, '0);
+    pd_cs_im <= carry_save($signed(s_im), 19'($signed(na_p[31:16])), V_WIDTH, '0);
   end
 
   // sum p s
@@ -586,8 +592,8 @@ module rzf_update
 
   always_ff @(posedge gclk) begin
     ps_layer <= pm_layer;
-    pd_re <= (35'(pd_hi_re) <<< 8) + 35'(pd_lo_re);
-    pd_im <= (35'(pd_hi_im) <<< 8) + 35'(pd_lo_im);
+    pd_re <= 35'(pd_cs_re[PW-1:0] + pd_cs_re[2*PW-1:PW]);
+    pd_im <= 35'(pd_cs_im[PW-1:0] + pd_cs_im[2*PW-1:PW]);
   end
 
   // add the real and imaginary terms of d
@@ -807,14 +813,10 @@ module rzf_update
   always_ff @(posedge gclk) begin
     pp_dir <= o_dir;
     pp_l <= o_l;
-    mp_hi_re <= coef_s * $signed(o_p[15:8]);
-    mp_hi_im <= coef_s * $signed(o_p[31:24]);
-    mp_lo_re <= coef_s * $signed({1'b0, o_p[7:0]});
-    mp_lo_im <= coef_s * $signed({1'b0, o_p[23:16]});
-    ms_hi_re <= alpha_s * $signed(o_s[18:10]);
-    ms_hi_im <= alpha_s * $signed(o_s[37:29]);
-    ms_lo_re <= alpha_s * $signed({1'b0, o_s[9:0]});
-    ms_lo_im <= alpha_s * $signed({1'b0, o_s[28:19]});
+    mp_cs_re <= carry_save(coef_s, 19'($signed(o_p[15:0])), V_WIDTH, '0);
+    mp_cs_im <= carry_save(coef_s, 19'($signed(o_p[31:16])), V_WIDTH, '0);
+    ms_cs_re <= carry_save($signed(o_s[18:0]), alpha_s, S_WIDTH, '0);
+    ms_cs_im <= carry_save($signed(o_s[37:19]), alpha_s, S_WIDTH, '0);
     pp_x <= o_x;
     pp_r <= o_r;
   end
@@ -831,10 +833,10 @@ module rzf_update
   always_ff @(posedge gclk) begin
     m_dir <= pp_dir;
     m_l <= pp_l;
-    mp_re <= (35'(mp_hi_re) <<< 8) + 35'(mp_lo_re);
-    mp_im <= (35'(mp_hi_im) <<< 8) + 35'(mp_lo_im);
-    ms_re <= (38'(ms_hi_re) <<< 10) + 38'(ms_lo_re);
-    ms_im <= (38'(ms_hi_im) <<< 10) + 38'(ms_lo_im);
+    mp_re <= 35'(mp_cs_re[PW-1:0] + mp_cs_re[2*PW-1:PW]);
+    mp_im <= 35'(mp_cs_im[PW-1:0] + mp_cs_im[2*PW-1:PW]);
+    ms_re <= 38'(ms_cs_re[PW-1:0] + ms_cs_re[2*PW-1:PW]);
+    ms_im <= 38'(ms_cs_im[PW-1:0] + ms_cs_im[2*PW-1:PW]);
     m_x <= pp_x;
     m_r <= pp_r;
   end
@@ -851,51 +853,51 @@ module rzf_update
   always_ff @(posedge gclk) begin
     exact_dir <= m_dir;
     exact_l <= m_l;
-    xa_re <= (36'($signed(m_x[15:0])) <<< 14) + 36'(mp_re);
-    xa_im <= (36'($signed(m_x[31:16])) <<< 14) + 36'(mp_im);
-    ra_re <= (39'($signed(m_r[15:0])) <<< 10) - 39'(ms_re);
-    ra_im <= (39'($signed(m_r[31:16])) <<< 10) - 39'(ms_im);
+    xa_up_re <= 22'((36'($signed({m_x[15:0], 14'h2000})) + 36'(mp_re)) >>> 14);
+    xa_up_im <= 22'((36'($signed({m_x[31:16], 14'h2000})) + 36'(mp_im)) >>> 14);
+    xa_down_re <= 22'((36'($signed({m_x[15:0], 14'h1fff})) + 36'(mp_re)) >>> 14);
+    xa_down_im <= 22'((36'($signed({m_x[31:16], 14'h1fff})) + 36'(mp_im)) >>> 14);
+    ra_up_re <= 29'((39'($signed({m_r[15:0], 10'h200})) - 39'(ms_re)) >>> 10);
+    ra_up_im <= 29'((39'($signed({m_r[31:16], 10'h200})) - 39'(ms_im)) >>> 10);
+    ra_down_re <= 29'((39'($signed({m_r[15:0], 10'h1ff})) - 39'(ms_re)) >>> 10);
+    ra_down_im <= 29'((39'($signed({m_r[31:16], 10'h1ff})) - 39'(ms_im)) >>> 10);
   end
 
-  // round x (N3) or p (N5), and r (N4)
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      round_v <= 1'b0;
-    end else begin
-      round_v <= exact_v;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    round_dir <= exact_dir;
-    round_l <= exact_l;
-    xr_re <= 23'(round_shift(48'(xa_re), 14));
-    xr_im <= 23'(round_shift(48'(xa_im), 14));
-    rr_re <= 30'(round_shift(48'(ra_re), 10));
-    rr_im <= 30'(round_shift(48'(ra_im), 10));
-  end
-
-  // saturate x or p, and r
+  // round and saturate x or p, and r
   always_ff @(posedge gclk) begin
     if (rst) begin
       n_v <= 1'b0;
     end else begin
-      n_v <= round_v;
+      n_v <= exact_v;
     end
   end
 
   always_ff @(posedge gclk) begin
-    n_dir <= round_dir;
-    n_l <= round_l;
-    n_x <= {saturate_v(32'(xr_im)), saturate_v(32'(xr_re))};
-    n_r <= {saturate_v(32'(rr_im)), saturate_v(32'(rr_re))};
+    n_dir <= exact_dir;
+    n_l <= exact_l;
+    n_x[15:0] <= saturate_v(32'(xa_down_re[21] ? xa_down_re : xa_up_re));
+    n_x[31:16] <= saturate_v(32'(xa_down_im[21] ? xa_down_im : xa_up_im));
+    n_r[15:0] <= saturate_v(32'(ra_down_re[28] ? ra_down_re : ra_up_re));
+    n_r[31:16] <= saturate_v(32'(ra_down_im[28] ? ra_down_im : ra_up_im));
   end
 
-  // Write x and r straight from the saturation stage. The reads fall on even
-  // cycles of the step and their results arrive here nine cycles later, so a
-  // write never meets a read.
-  assign sol_wr = n_v && !n_dir;
-  assign res_wr = sol_wr;
+  // Write x and r one cycle later, so that a write never meets a read
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      w_v <= 1'b0;
+    end else begin
+      w_v <= n_v && !n_dir;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    w_l <= n_l;
+    w_x <= n_x;
+    w_r <= n_r;
+  end
+
+  assign sol_wr = w_v;
+  assign res_wr = w_v;
   assign dir_wr = n_v && n_dir;
 
   // square r'
@@ -918,17 +920,15 @@ module rzf_update
       rbuf[n_l] <= n_r;
     end
     q_l <= n_l;
-    sq_hi_re <= $signed(n_r[15:8]) * $signed(n_r[15:0]);
-    sq_hi_im <= $signed(n_r[31:24]) * $signed(n_r[31:16]);
-    sq_lo_re <= $signed({1'b0, n_r[7:0]}) * $signed(n_r[15:0]);
-    sq_lo_im <= $signed({1'b0, n_r[23:16]}) * $signed(n_r[31:16]);
+    sq_cs_re <= carry_save(19'($signed(n_r[15:0])), 19'($signed(n_r[15:0])), V_WIDTH, '0);
+    sq_cs_im <= carry_save(19'($signed(n_r[31:16])), 19'($signed(n_r[31:16])), V_WIDTH, '0);
   end
 
   // sum the squares
   always_ff @(posedge gclk) begin
     sq_l <= q_l;
-    sq_re <= (32'(sq_hi_re) <<< 8) + 32'(sq_lo_re);
-    sq_im <= (32'(sq_hi_im) <<< 8) + 32'(sq_lo_im);
+    sq_re <= 32'(sq_cs_re[PW-1:0] + sq_cs_re[2*PW-1:PW]);
+    sq_im <= 32'(sq_cs_im[PW-1:0] + sq_cs_im[2*PW-1:PW]);
     rs_first <= sq_l == 4'd0;
     rs_l <= sq_l;
     sq_sum <= sq_re + sq_im;
@@ -976,15 +976,15 @@ module rzf_update
     end
     dir_wd <= n_x;
     if (sol_wr) begin
-      sol_addr <= {upd_layer, n_l};
+      sol_addr <= {upd_layer, w_l};
     end else if (sol_rd) begin
       sol_addr <= {upd_layer, a_count[4:1]};
     end else begin
       sol_addr <= bc_addr;
     end
-    sol_wd <= n_x;
-    res_addr <= res_wr ? {upd_layer, n_l} : {upd_layer, a_count[4:1]};
-    res_wd <= n_r;
+    sol_wd <= w_x;
+    res_addr <= res_wr ? {upd_layer, w_l} : {upd_layer, a_count[4:1]};
+    res_wd <= w_r;
   end
 
   rzf_sram_256x32 u_residual (

@@ -503,3 +503,42 @@ the scan flops' growth plus the 3,862 um2 of macros, over the core area, at
 (floorplan check of each run in the runs table). The east stack of two 42 um
 SRAMs then fits below the keep-out with room to spare, so the fallback of
 placing lanes 2 and 3 side by side is not needed.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ec0bf7e, which gives the update unit's
+arithmetic in carry-save stages. After the freeze, an RTL change needs a
+reason from a report, a review finding or a failing test, and its commit
+message names that reason.
+
+For the frozen RTL the hierarchical count (``make units``) is 94,608 cells
+with 15,318 flops. The flow's flat synthesis gives 117,751 cells with 15,303
+flops, of which about 8,300 are ABC buffers that are removed before
+placement. The floorplan stage then derives this outline at 54% starting
+utilization and 1.4:1.
+
+=====================  ======================
+item                   value
+=====================  ======================
+die                    231.984 x 165.780 um
+die_area_um2           38,458.3
+core                   227.664 x 161.460 um
+core area              36,758.6 um2
+starting utilization   53.8%
+=====================  ======================
+
+==============  =========  ==========  =======  ======
+unit            instances  cells each  cells    flops
+==============  =========  ==========  =======  ======
+rzf_update      1          40,245      40,245   6,373
+rzf_lane        4          10,046      40,185   6,008
+rzf_tree        1          5,759       5,759    1,124
+rzf_wout        1          3,001       3,001    754
+rzf_recip       1          2,528       2,528    272
+rzf_chin        1          2,025       2,025    554
+rzf_regs        1          576         576      153
+rzf_seq         1          245         245      70
+wrappers        28         --          44       10
+total                                  94,608   15,318
+==============  =========  ==========  =======  ======

@@ -4,9 +4,13 @@ include = "signoff/fulmar_rzf.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database; an earlier stage can stand in for a partial run
+[vars]
+database = "build/flow/final.odb"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
+odb = "$database"
 gds = "build/flow/final.gds"
 
 # Modes
@@ -26,3 +30,46 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+
+# Scan: every flop becomes its scan twin after synthesis, and the flow
+# stitches eight chains by placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps each flop for its scan twin and stitches the chains by placement after synthesis"
+
+# Resets: each is synchronized in its own domain before it acts
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each asynchronous reset input enters a two-stage reset synchronizer in the domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift the chains pass through the reset synchronizers' flops, which are scan flops like any other"
+
+# Register access: request and acknowledge cross through synchronizers, and
+# the held address, data and read data are sampled only after them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cross_req", "u_regs.u_cfg_reset.u_sync.q"]
+reason = "the cfg_clk request toggle and the cfg_clk domain's reset state enter two-stage synchronizers in the core_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cross_ack"]
+reason = "the core_clk acknowledge toggle enters a two-stage synchronizer in the cfg_clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata"]
+reason = "write enable, address and data are held in cfg_clk from the request until its acknowledge, and core_clk samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data is held in core_clk from the acknowledge until the next request, and cfg_clk samples it only after the synchronized acknowledge"

@@ -1,0 +1,51 @@
+# fulmar_rzf global routing and repair on its parasitics
+
+read_db build/flow/8_cts.odb
+source flow/tech.tcl
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+
+# Route on M2 to M7, the clock on M4 and above
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+file mkdir build/flow/reports
+
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file build/flow/reports/congestion_first.rpt
+estimate_parasitics -global_routing
+puts [format "global_route: first route WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+# Repair slew and capacitance on the routed wires
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_design.rpt
+
+# Repair setup, then hold at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+
+# The kit's LEFs carry no antenna rules and the library has no diode, so
+# check_antennas can only confirm that nothing is flagged
+check_antennas -report_file build/flow/reports/grt_antennas.txt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > build/flow/reports/grt_worst_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -digits 1 > build/flow/reports/grt_worst_hold.txt
+report_design_area
+puts [format "global_route: WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps, TNS %.1f ps at fast" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+  [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+
+write_db build/flow/9_global_route.odb

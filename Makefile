@@ -8,6 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 include flow/config.mk
+include flow/backend.mk
+include flow/route.mk
 export TMPDIR := /tmp
 
 BUILD := build/flow
@@ -19,7 +21,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 STAGE_SETTINGS := flow/config.mk flow/tech.tcl $(CONSTRAINTS)
 
-.PHONY: ci test-units signoff-function all synth units floorplan power scan global_place place check check-global-place check-bad-input picture \
+.PHONY: ci test-units signoff-function all synth units floorplan power scan global_place place stitch cts global_route route final signoff check check-global-place check-bad-input picture \
         ci-flow signoff-early clean-flow FORCE
 all: place check picture
 
@@ -57,7 +59,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sha
 synth: $(BUILD)/1_synth.v
 
 # Cells by unit, from a hierarchical synthesis of the same RTL
-$(BUILD)/units.sha: design.json $(RTL_FILES) flow/units.tcl flow/units.py FORCE
+$(BUILD)/units.sha: design.json $(RTL_FILES) flow/config.mk flow/units.tcl flow/units.py FORCE
 	$(digest)
 
 $(BUILD)/units.txt: $(BUILD)/units.sha
@@ -111,6 +113,79 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.sha
 	$(call stage,place)
 
 place: $(BUILD)/6_place.odb
+
+# From the scan stitch on, the flow times with scan_en free
+LATE_SETTINGS := $(STAGE_SETTINGS) flow/backend.mk constraints/flow.sdc
+
+# Scan chains stitched by placement
+$(BUILD)/7_stitch.sha: $(BUILD)/6_place.odb flow/stitch.tcl $(STAGE_SETTINGS) constraints/flow.sdc FORCE
+	$(digest)
+
+$(BUILD)/7_stitch.odb: $(BUILD)/7_stitch.sha
+	$(call stage,stitch)
+
+stitch: $(BUILD)/7_stitch.odb
+
+# Clock trees, with timing repaired against them
+$(BUILD)/8_cts.sha: $(BUILD)/7_stitch.odb flow/cts.tcl $(LATE_SETTINGS) FORCE
+	$(digest)
+
+$(BUILD)/8_cts.odb: $(BUILD)/8_cts.sha
+	$(call stage,cts)
+
+cts: $(BUILD)/8_cts.odb
+
+# Global routing and repair on its parasitics
+$(BUILD)/9_global_route.sha: $(BUILD)/8_cts.odb flow/global_route.tcl $(LATE_SETTINGS) FORCE
+	$(digest)
+
+$(BUILD)/9_global_route.odb: $(BUILD)/9_global_route.sha
+	$(call stage,global_route)
+
+global_route: $(BUILD)/9_global_route.odb
+
+# Detailed routing and fill
+$(BUILD)/10_route.sha: $(BUILD)/9_global_route.odb flow/route.tcl $(LATE_SETTINGS) flow/route.mk FORCE
+	$(digest)
+
+$(BUILD)/10_route.odb: $(BUILD)/10_route.sha
+	$(call stage,route)
+
+route: $(BUILD)/10_route.odb
+
+# Extraction, final database, netlist and DEF
+$(BUILD)/final.sha: $(BUILD)/10_route.odb flow/final.tcl $(LATE_SETTINGS) flow/route.mk FORCE
+	$(digest)
+
+$(BUILD)/final.odb: $(BUILD)/final.sha
+	$(call stage,final)
+
+# GDS streamed by KLayout with the platform's layer map, from a technology
+# file whose LEF paths count from the DEF's folder
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/route.mk
+	$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --reference-dir $(CURDIR)/$(BUILD) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef --map-files $(wildcard $(PLATFORM_DIR)/*map)
+	/usr/bin/time -f "stage gds: %e s elapsed, %M kB peak" klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(CURDIR)/$(BUILD)/final.def -rd in_files="$(GDS_CELL_FILES)" -rd seal_file="" \
+	  -rd out_file=$(CURDIR)/$@ -rd tech_file=$(CURDIR)/$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+
+final: $(BUILD)/final.gds
+
+# Full sign-off on the routed design, then the project's own checks; every
+# part runs, and the target fails if any part fails. RECORD=1 renews
+# runs/signoff.csv.
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	/usr/bin/time -f "stage signoff: %e s elapsed" signoff run signoff/fulmar_rzf.toml $(if $(RECORD),--record) \
+	  2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	for check in check-final clock-report scan-shift four-state; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Restart one stage from its saved input, whatever the state of earlier stages
 do-%:
@@ -168,3 +243,121 @@ signoff-function:
 
 # Continuous integration, the README's test command
 ci: test-units signoff-function ci-flow
+
+# Own layout checks
+
+.PHONY: check-final check-chain-bad-input clock-report clock-report-bad-input
+
+# Floorplan, scan and chain checks on the routed database
+check-final:
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(BUILD)/final.odb CHECK_LEGAL=1 $(OPENROAD) flow/check.tcl 2>&1 | tee $(LOGS)/check_final.log
+
+# The chain check must fail on a stitched database with one SI cut
+CHAIN_SOURCE ?= $(BUILD)/7_stitch.odb
+check-chain-bad-input:
+	@mkdir -p build/clockcheck $(LOGS)
+	BAD_SOURCE=$(CHAIN_SOURCE) BAD_DB=build/clockcheck/bad_chain.odb $(OPENROAD) flow/bad_chain.tcl > $(LOGS)/bad_chain.log 2>&1
+	@if CHECK_DB=build/clockcheck/bad_chain.odb CHECK_LEGAL=0 $(OPENROAD) flow/check.tcl 2>&1 | tee $(LOGS)/check_chain_bad_input.log; then \
+	  echo "check-chain-bad-input: the check passed a broken chain"; exit 1; fi
+	@if ! grep -q "check: FAIL  scan_in" $(LOGS)/check_chain_bad_input.log; then \
+	  echo "check-chain-bad-input: the check failed, but not on a chain"; exit 1; fi
+	@echo "check-chain-bad-input: the check failed on the cut chain, as it must"
+
+# Clock trees of CLOCK_DB, each mode at each corner in a session of its own,
+# four at a time on one thread each. The SPEF files belong to final.odb only:
+# the corner's own file, else the shared final.spef.
+CLOCK_DB ?= $(BUILD)/final.odb
+CLOCK_RUNS ?= func:slow func:fast shift:slow shift:fast
+CLOCK_SKEW_MAX ?=
+CLOCK_EXTRA_SDC ?=
+CLOCK_REPORT ?= $(BUILD)/reports/clocks
+CLOCK_TAG ?= clock
+clock-report:
+	@mkdir -p build/clockcheck $(LOGS) $(dir $(CLOCK_REPORT))
+	@echo "clock-report: $(CLOCK_DB), runs $(CLOCK_RUNS), started $$(date +%T)"
+	@pids=""; results=""; \
+	for run in $(CLOCK_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  result=build/clockcheck/$(CLOCK_TAG)_$${mode}_$$corner.json; log=$(LOGS)/$(CLOCK_TAG)_$${mode}_$$corner.log; \
+	  results="$$results $$mode:$$corner:$$result:$$log"; \
+	  spef=""; if [ "$(CLOCK_DB)" = "$(BUILD)/final.odb" ]; then \
+	    for file in $(BUILD)/final_$$corner.spef $(BUILD)/final.spef; do if [ -f $$file ]; then spef=$$file; break; fi; done; \
+	  fi; \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_RESULT=$$result \
+	    CLOCK_EXTRA_SDC=$(CLOCK_EXTRA_SDC) openroad -no_init -no_splash -threads 1 -exit flow/clock_report.tcl \
+	    > $$log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "clock_report: FAIL" $(foreach run,$(CLOCK_RUNS),$(LOGS)/$(CLOCK_TAG)_$(subst :,_,$(run)).log) || true; \
+	python3 flow/clock_report.py --database $(CLOCK_DB) --skew-max "$(CLOCK_SKEW_MAX)" \
+	  --text $(CLOCK_REPORT).txt --json $(CLOCK_REPORT).json $$results || status=1; \
+	echo "clock-report: finished $$(date +%T), exit $$status"; exit $$status
+
+# The clock report must fail on the placed database, which has no tree, and
+# on a tree with a clock slew limit that it can't meet
+CLOCK_TREE_DB ?= $(BUILD)/8_cts.odb
+clock-report-bad-input:
+	@mkdir -p build/clockcheck
+	@if $(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/6_place.odb CLOCK_TAG=bad_tree \
+	  CLOCK_REPORT=build/clockcheck/clocks_no_tree; then \
+	  echo "clock-report-bad-input: the report passed a database without a clock tree"; exit 1; fi
+	@grep -q "has no tree" $(LOGS)/bad_tree_func_slow.log || \
+	  { echo "clock-report-bad-input: the report failed, but not for the missing tree"; exit 1; }
+	@echo 'set_max_transition -clock_path 20 [all_clocks]' > build/clockcheck/tight_clock_slew.sdc
+	@if $(MAKE) --no-print-directory clock-report CLOCK_DB=$(CLOCK_TREE_DB) CLOCK_RUNS=func:slow CLOCK_TAG=bad_slew \
+	  CLOCK_EXTRA_SDC=build/clockcheck/tight_clock_slew.sdc CLOCK_REPORT=build/clockcheck/clocks_tight_slew; then \
+	  echo "clock-report-bad-input: the report passed clock slews over a 20 ps limit"; exit 1; fi
+	@grep -q "over the max transition" build/clockcheck/clocks_tight_slew.txt || \
+	  { echo "clock-report-bad-input: the report failed, but not on clock slew"; exit 1; }
+	@echo "clock-report-bad-input: the report failed without a tree and on clock slew, as it must"
+
+# Own netlist checks
+
+.PHONY: scan-shift scan-shift-bad-input four-state four-state-bad-input
+
+NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.json
+NETSIM := build/netsim
+CELL_MODELS := $(NETSIM)/cells.v
+BAD_CHAIN ?= 3
+
+# The whole netlist by default; an empty SCAN_SHIFT_ARGS simulates only the
+# shift-mode cone of SI, SE, CLK and scan_out, which takes a quarter of the time
+SCAN_SHIFT_ARGS ?= --full
+
+# Cell models from the Liberty functions; ICGx1 comes from tb/models
+$(CELL_MODELS): tests/xsim/cell_models.py tb/models/ICGx1_ASAP7_75t_L.v
+	@mkdir -p $(@D)
+	python3 tests/xsim/cell_models.py --out $@ --own tb/models/ICGx1_ASAP7_75t_L.v
+
+# Shift a flush and a pattern through the eight chains of NETLIST
+scan-shift: $(CELL_MODELS)
+	python3 tests/scan/run_scan_shift.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --cells $(CELL_MODELS) \
+	  --work $(NETSIM)/scan_shift $(SCAN_SHIFT_ARGS) 2>&1 | tee $(NETSIM)/scan_shift.log
+
+# The shift test must fail on a copy with one flop of chain BAD_CHAIN bypassed
+scan-shift-bad-input: $(CELL_MODELS)
+	python3 tests/scan/break_chain.py $(NETLIST) $(SCAN_CHAINS) $(NETSIM)/bad_chain.v --chain $(BAD_CHAIN)
+	@if python3 tests/scan/run_scan_shift.py --netlist $(NETSIM)/bad_chain.v --chains $(SCAN_CHAINS) \
+	  --cells $(CELL_MODELS) --work $(NETSIM)/scan_shift_bad 2>&1 | tee $(NETSIM)/scan_shift_bad_input.log; then \
+	  echo "scan-shift-bad-input: the test passed a broken chain"; exit 1; fi
+	@grep -Eq "FAIL chain $(BAD_CHAIN): [1-9][0-9]* mismatches" $(NETSIM)/scan_shift_bad_input.log || \
+	  { echo "scan-shift-bad-input: the test failed, but the simulation did not report chain $(BAD_CHAIN)"; exit 1; }
+	@echo "scan-shift-bad-input: the test failed on the broken chain, as it must"
+
+# Reset NETLIST from power-up in four states and look for X on the control outputs
+four-state: $(CELL_MODELS)
+	python3 tests/xsim/run_four_state.py --netlist $(NETLIST) --cells $(CELL_MODELS) --work $(NETSIM)/four_state \
+	  2>&1 | tee $(NETSIM)/four_state.log
+
+# The reset test must fail on a copy with the core reset synchronizer's output open
+four-state-bad-input: $(CELL_MODELS)
+	python3 tests/xsim/break_reset.py $(NETLIST) $(NETSIM)/bad_reset.v
+	@if python3 tests/xsim/run_four_state.py --netlist $(NETSIM)/bad_reset.v --cells $(CELL_MODELS) \
+	  --work $(NETSIM)/four_state_bad 2>&1 | tee $(NETSIM)/four_state_bad_input.log; then \
+	  echo "four-state-bad-input: the test passed an open reset"; exit 1; fi
+	@grep -q "FAIL control output .* is X or Z" $(NETSIM)/four_state_bad_input.log || \
+	  { echo "four-state-bad-input: the test failed, but not on an X control output"; exit 1; }
+	@echo "four-state-bad-input: the test failed on X control outputs, as it must"

@@ -19,7 +19,14 @@ proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
 }
 
-# Utilization at the floorplan: cells, scan growth and macros over the core
+foreach file [list build/flow/2_floorplan.odb $::env(CHECK_DB)] {
+  if {![file readable $file]} {
+    puts "check: FAIL  $file can't be read"
+    exit 1
+  }
+}
+
+# Starting utilization at the floorplan: cells, scan growth and macros over the core
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan build/flow/2_floorplan.odb
 set area 0.0
@@ -35,9 +42,13 @@ foreach inst [[[$floorplan getChip] getBlock] getInsts] {
   }
 }
 set floorplan_core [[[$floorplan getChip] getBlock] getCoreArea]
-set utilization [expr {100.0 * $area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
+set core_area [expr {[$floorplan_core dx] * double([$floorplan_core dy])}]
+set utilization [expr {100.0 * $area / $core_area}]
+set floorplan_dbu [expr {double([[[$floorplan getChip] getBlock] getDbUnitsPerMicron])}]
 check "floorplan utilization near $::env(CORE_UTILIZATION)%" \
-  [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.5}] [format "%.1f%%" $utilization]
+  [expr {$area > 0 && abs($utilization - $::env(CORE_UTILIZATION)) <= 1.5}] \
+  [format "%.1f%%, %.0f um2 of cells with scan growth and macros over %.0f um2 of core" $utilization \
+  [expr {$area / $floorplan_dbu / $floorplan_dbu}] [expr {$core_area / $floorplan_dbu / $floorplan_dbu}]]
 
 # The database under test
 read_db $::env(CHECK_DB)
@@ -48,6 +59,29 @@ check "same core as the floorplan" \
   [expr {[$core xMin] == [$floorplan_core xMin] && [$core yMin] == [$floorplan_core yMin]
          && [$core xMax] == [$floorplan_core xMax] && [$core yMax] == [$floorplan_core yMax]}] \
   "core [box_um $core]"
+
+# Placed cells, apart from taps, fill and macros
+proc physical_only {master} {
+  expr {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]
+        || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}
+}
+set placed [dict create cells 0 physical 0 macros 0]
+set unplaced {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$inst isPlaced]} { lappend unplaced [$inst getName]; continue }
+  if {[$master isBlock]} {
+    dict incr placed macros
+  } elseif {[physical_only $master]} {
+    dict incr placed physical
+  } else {
+    dict incr placed cells
+  }
+}
+check "every instance placed, cells counted" [expr {[dict get $placed cells] > 0 && [llength $unplaced] == 0}] \
+  [format "%d cells, %d taps and fill, %d macros placed, %d unplaced %s" [dict get $placed cells] \
+  [dict get $placed physical] [dict get $placed macros] [llength $unplaced] [lrange $unplaced 0 4]]
+
 set ratio [expr {double([$die dx]) / [$die dy]}]
 check "outline $::env(CORE_WIDTH_OVER_HEIGHT):1, wide east to west" \
   [expr {abs($ratio - $::env(CORE_WIDTH_OVER_HEIGHT)) <= 0.02}] [format "die %.3f x %.3f um, %.3f:1" \
@@ -78,7 +112,36 @@ foreach row [$block getRows] {
   if {[overlaps [$row getBBox] $kx0 $ky0 $kx1 $ky1]} { incr inside }
 }
 check "no row in the keep-out" [expr {$inside == 0}] "$inside found"
+
+# Layers of a routed wire and whether it reaches into the keep-out. A routed
+# segment that overlaps the keep-out has an end in it, because the keep-out
+# lies against two die edges.
+set path_codes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+  $::odb::dbWireDecoder_VWIRE]
+set point_codes [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+proc read_wire {wire x0 y0} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  set inside 0
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in $::path_codes} {
+      dict set layers [[$decoder getLayer] getName] 1
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      dict set layers [[[$decoder getTechVia] getTopLayer] getName] 1
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      dict set layers [[[$decoder getVia] getTopLayer] getName] 1
+    } elseif {$op in $::point_codes} {
+      lassign [$decoder getPoint] x y
+      if {$x > $x0 && $y > $y0} { set inside 1 }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  list [dict keys $layers] $inside
+}
+
 set inside 0
+set routed_layers {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
@@ -86,10 +149,10 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set bounds [$wire getBBox]
-    if {$bounds ne "NULL" && [overlaps $bounds $kx0 $ky0 $kx1 $ky1]} { incr inside }
-  }
+  if {$wire eq "NULL"} continue
+  lassign [read_wire $wire $kx0 $ky0] layers reaches
+  dict set routed_layers [$net getName] $layers
+  incr inside $reaches
 }
 check "no strap or wire in the keep-out" [expr {$inside == 0}] "$inside found"
 set inside {}
@@ -237,7 +300,13 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-check "nothing drawn above M7" [expr {[llength $high] == 0}] "[llength $high] found [lrange [lsort -unique $high] 0 5]"
+dict for {name layers} $routed_layers {
+  foreach layer $layers {
+    if {$layer ni $allowed} { lappend high "$name:$layer" }
+  }
+}
+check "nothing drawn above M7" [expr {[llength $high] == 0}] \
+  "[llength $high] found [lrange [lsort -unique $high] 0 5], [dict size $routed_layers] routed nets read"
 
 # Scan: every synthesized flop is an SDFH with SE driven
 set plain 0
@@ -261,12 +330,152 @@ set cells 0
 set super_low_vt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master isBlock] || [physical_only $master]} continue
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr super_low_vt }
 }
 set share [expr {100.0 * $super_low_vt / max($cells, 1)}]
-check "SLVT on at most 25% of cells" [expr {$share <= 25.0}] [format "%d of %d, %.1f%%" $super_low_vt $cells $share]
+check "SLVT on at most 25% of cells" [expr {$cells > 0 && $share <= 25.0}] \
+  [format "%d of %d, %.1f%%" $super_low_vt $cells $share]
+
+# Scan chains, from the scan stitch on
+proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+
+# The SI pins and scan_out ports that a net reaches through buffers and
+# inverters, each as {kind term inversions}
+proc scan_loads {net} {
+  set found {}
+  set seen {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inversions
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*} [$bterm getName]]} { lappend found [list port $bterm $inversions] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [list flop $iterm $inversions] }
+      } elseif {[is_repeater $inst]} {
+        set step [string match INV* [[$inst getMaster] getName]]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$inversions + $step}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The clock port behind a clock net, through buffers, inverters and clock gates
+set clock_port_of [dict create]
+proc clock_port {net} {
+  set path {}
+  set port ""
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $::clock_port_of $net]} {
+      set port [dict get $::clock_port_of $net]
+      break
+    }
+    lappend path $net
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      set port [[lindex $bterms 0] getName]
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_repeater $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  foreach visited $path { dict set ::clock_port_of $visited $port }
+  return $port
+}
+
+# SI pins connected decide whether the chains are stitched; a stage named
+# after the stitch must have them
+set connected_si 0
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lappend scan_flops $inst
+  if {[[$inst findITerm SI] getNet] ne "NULL"} { incr connected_si }
+}
+set stage [file rootname [file tail $::env(CHECK_DB)]]
+set late_stage [expr {$stage eq "final" || ([regexp {^([0-9]+)_} $stage -> number] && $number >= 7)}]
+if {!$late_stage && $connected_si == 0} {
+  puts "check: note  scan chains not checked yet: $stage has no SI connected, the chains are stitched after placement"
+} else {
+  set on_chain [dict create]
+  set lengths {}
+  set ends {}
+  set off_clock {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set clock [expr {$chain < 7 ? "core_clk" : "cfg_clk"}]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$scan_in eq "NULL" ? "NULL" : [$scan_in getNet]}]
+    set length 0
+    set inversions 0
+    set last ""
+    set problem "scan_in\[$chain\] missing or open"
+    while {$net ne "NULL"} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        set problem "[llength $loads] SI or port loads after [expr {$last eq "" ? "scan_in\[$chain\]" : [$last getName]}]"
+        break
+      }
+      lassign [lindex $loads 0] kind term steps
+      incr inversions $steps
+      if {$kind eq "port"} {
+        set problem [expr {[$term getName] eq "scan_out\[$chain\]" ? "" : "ends on [$term getName]"}]
+        break
+      }
+      set last [$term getInst]
+      if {[dict exists $on_chain $last]} {
+        set problem "[$last getName] met twice"
+        break
+      }
+      dict set on_chain $last $chain
+      incr length
+      if {[clock_port [[$last findITerm CLK] getNet]] ne $clock} { lappend off_clock [$last getName] }
+      set net [[$last findITerm QN] getNet]
+      set problem "QN of [$last getName] open"
+    }
+    lappend lengths $length
+    lappend ends [expr {$last eq "" ? "" : [$last getName]}]
+    check "scan_in\[$chain\] reaches scan_out\[$chain\] through SI and QN" [expr {$problem eq ""}] \
+      [expr {$problem eq "" ? "$length flops on $clock, $inversions inverters, ends on [$last getName]" : $problem}]
+  }
+  check "each chain on its own clock, 0 to 6 on core_clk and 7 on cfg_clk" [expr {[llength $off_clock] == 0}] \
+    "[llength $off_clock] flops off their chain's clock [lrange $off_clock 0 4]"
+  set core_lengths [lrange $lengths 0 6]
+  set mean [expr {[tcl::mathop::+ {*}$core_lengths] / 7.0}]
+  set spread [expr {$mean > 0 ? 100.0 * ([tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]) / $mean : 100.0}]
+  check "chains 0 to 6 equal in length within 5%" [expr {$spread <= 5.0}] \
+    [format "lengths %s, spread %.2f%% of the mean" [join $lengths " "] $spread]
+  set first_stages {}
+  foreach end $ends {
+    if {[string match *sync*stage1* $end]} { lappend first_stages $end }
+  }
+  check "no chain ends on a synchronizer's first stage" [expr {[llength $first_stages] == 0}] \
+    "[llength $first_stages] found $first_stages"
+  check "every scan flop on exactly one chain" [expr {[dict size $on_chain] == [llength $scan_flops]}] \
+    "[dict size $on_chain] of [llength $scan_flops] on a chain, [expr {[llength $scan_flops] - $connected_si}] SI open"
+}
 
 # Legal placement, once the cells are legalized
 if {$::env(CHECK_LEGAL)} {

@@ -17,7 +17,6 @@ global_connect
 # Route with the thread count pinned, so that runs repeat exactly
 set_thread_count $::env(ROUTE_CORES)
 detailed_route -output_drc build/flow/reports/route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file build/flow/reports/route_antennas.txt
 

@@ -39,18 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps each flop for its scan twin and stitches the chains by placement after synthesis"
 
-# Resets: each is synchronized in its own domain before it acts
+# Resets: each is synchronized in its own domain before it acts. Shift mode
+# only shifts the chains, so the reset entry is for the func mode alone
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each asynchronous reset input enters a two-stage reset synchronizer in the domain that it resets"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift the chains pass through the reset synchronizers' flops, which are scan flops like any other"
 
 # Register access: request and acknowledge cross through synchronizers, and
 # the held address, data and read data are sampled only after them
@@ -73,3 +68,11 @@ reason = "write enable, address and data are held in cfg_clk from the request un
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
 reason = "read data is held in core_clk from the acknowledge until the next request, and cfg_clk samples it only after the synchronized acknowledge"
+
+# Write data bits 31:16 have no register field behind them
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every register field lies in bits 15:0, and bits 31:16 of a write are ignored (interface specification, Register map)"

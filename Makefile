@@ -21,7 +21,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 STAGE_SETTINGS := flow/config.mk flow/tech.tcl $(CONSTRAINTS)
 
-.PHONY: ci test-units signoff-function all synth units floorplan power scan global_place place stitch cts global_route route final signoff check check-global-place check-bad-input picture \
+.PHONY: ci test-units signoff-function all synth units floorplan power scan global_place place stitch cts global_route route final signoff picture-final check check-global-place check-bad-input picture \
         ci-flow signoff-early clean-flow FORCE
 all: place check picture
 
@@ -214,6 +214,14 @@ $(BUILD)/reports/place.png: $(BUILD)/6_place.odb flow/picture.tcl flow/picture.p
 	python3 flow/picture.py $(BUILD)/reports/place_boxes.txt $@ 2>&1 | tee -a $(LOGS)/picture.log
 
 picture: $(BUILD)/reports/place.png
+
+# Layout picture of the routed design, fill left out
+$(BUILD)/reports/final.png: $(BUILD)/final.odb flow/picture.tcl flow/picture.py
+	@mkdir -p $(@D)
+	PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/reports/final_boxes.txt $(OPENROAD) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+	python3 flow/picture.py $(BUILD)/reports/final_boxes.txt $@ 2>&1 | tee -a $(LOGS)/picture_final.log
+
+picture-final: $(BUILD)/reports/final.png
 
 signoff-early: $(BUILD)/5_global_place.odb
 	@test -f signoff/fulmar_rzf.toml || { echo "signoff-early: signoff/fulmar_rzf.toml is missing"; exit 1; }

@@ -36,6 +36,20 @@ buffer_clock_port cfg_clk BUFx12_ASAP7_75t_L
 global_connect
 detailed_placement
 
+# Size the clock gates up before the trees are built, so that the tree
+# builder balances against their real delay. An ICGx1 gives the SRAM clock
+# pins (227 ps limit) about 235 ps of slew at SS, and the lane and tree gates
+# drive long nets to their trees' first buffers.
+set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+set sized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  $inst swapMaster $gate_master
+  incr sized
+}
+puts "cts: $sized clock gates sized to ICGx5"
+detailed_placement
+
 # Build the trees. The SRAMs' clock pins hang on the register tree behind
 # their own clock gates, which are sinks like any flop. Wire RC is that of M5,
 # where the tree's trunks are routed.

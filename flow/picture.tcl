@@ -23,6 +23,7 @@ foreach bterm [$block getBTerms] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  if {[regexp {^(FILLER|DECAP)} $name]} continue
   if {[$master isBlock]} {
     set kind macro
   } elseif {[$master getType] eq "CORE_WELLTAP"} {

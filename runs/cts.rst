@@ -1,5 +1,5 @@
-cts_a: scan stitch and clock trees on the frozen RTL
-====================================================
+cts_a and cts_b: scan stitch and clock trees on the frozen RTL
+=============================================================
 
 Inputs: commit ec0bf7e RTL (frozen), placed database of run place_f (WNS
 +4.6 ps, TNS 0 at SS with ideal clocks, 113,330 cells), 8 threads. The flow
@@ -63,11 +63,46 @@ delay buffers before repair_timing::
     cts: WNS -0.6 ps, TNS -1.6 ps at slow, hold WNS 6.1 ps, TNS 0.0 ps at fast
     Design area 20729 um^2 56% utilization.
 
+cts_b: clock gates sized before the tree
+----------------------------------------
+
+A probe of cts_a's global-route database at SS found the ICGx1 clock gates
+too weak for their nets::
+
+    sram clk g_lane[0].u_lane.u_sram.u_macro/clk slew_max 236.180603
+    icg gclk g_lane[0].u_lane.u_lane_gate.u_icg/GCLK slew_max 383.415314 fanout 1
+    icg gclk u_update.u_gate_direction.u_icg/GCLK slew_max 313.876282 fanout 1
+
+The SRAM clock pins allow 227 ps and the cells 320 ps. Sizing the gates to
+ICGx5 on the routed-to-be database gave WNS +69.9 ps but hold -86.1 ps at FF,
+because the gated branches then ran ahead of the ungated one. The gates are
+therefore sized in the clock tree stage, before the tree is built, so that
+the tree builder balances against their real delay (run cts_b)::
+
+    cts: 15 clock gates sized to ICGx5
+    cts: before repair WNS -53.9 ps, TNS -1514.2 ps at slow, hold WNS -72.1 ps at fast
+    cts: 1675 scan inputs got 3823 delay buffers
+    [INFO RSZ-0032] Inserted 2911 hold buffers.
+    cts: WNS -0.5 ps, TNS -1.3 ps at slow, hold WNS 7.7 ps, TNS 0.0 ps at fast
+
+Clock report (make clock-report on 8_cts.odb, placement parasitics, func
+mode, ps):
+
+=======  ===========  =====  =====  =====  ======
+run      corner       min    mean   max    global
+=======  ===========  =====  =====  =====  ======
+cts_a    SS           550.2  614.3  661.9  111.8
+cts_b    SS           402.7  491.9  536.8  134.1
+cts_a    FF           324.0  368.2  425.5  101.5
+cts_b    FF           250.2  306.9  333.3  83.1
+=======  ===========  =====  =====  =====  ======
+
 What this does not show
 -----------------------
 
-These are placement parasitics. The insertion delay of about 550 ps at SS
-is long for this size, and the reset synchronizer's output flop
-(u_core_reset.u_sync.q) is clocked about 100 ps after its group's mean.
+These are placement parasitics. The insertion delay of about 490 ps at SS
+is still long for this size. The earliest and latest registers at FF are
+both in the channel-in unit (u_chin.done_stage1[1] and u_chin.wr_data[60]);
+the cause of that spread has not been traced.
 Skew at the port registers and clock-pin slew are judged by the sign-off run
 and the project's clock report, not here.

@@ -1,13 +1,16 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design, at the slow corner
-(SS, 0.63 V, 100 C) in functional mode, with the 5% derate, 30 ps of setup
-uncertainty, ideal clocks and placement parasitics estimated from the wire RC
-of the layers that carry the nets. No run has reached clock tree synthesis or
-routing yet, so hold, routing overflow and the DRC count are not measured
-(shown as --). The record of each run that decided something is in the .rst
-file named in the last column.
+Each row is one run of the flow on the full-size design. WNS and TNS are
+setup at the slow corner (SS, 0.63 V, 100 C) in functional mode with the 5%
+derate and 30 ps of setup uncertainty; hold is the worst hold slack at the
+fast corner (FF). Up to placement the clocks are ideal and the parasitics
+are estimated from placement; from the clock tree on the clocks are
+propagated, and from global routing on the parasitics come from the global
+routes. These are the flow's own figures, with the flow's constraints
+(constraints/flow.sdc); the sign-off figures are in the rows named signoff.
+-- means not measured at that stage. The record of each run that decided
+something is in the .rst file named in the last column.
 
 =========  =======  ======  =========  ===========  ====  ========  ===  ================  =============
 run        RTL      stage   WNS (ps)   TNS (ps)     hold  overflow  DRC  area              record
@@ -16,6 +19,11 @@ place_b    0d68bb9  place   -312.4     -108,914     --    --        --   230.7 x
 place_c    0d68bb9  place   -175.3     -64,729      --    --        --   227.7 x 162.5 um  place_c.rst
 place_d    (a)      place   -5.0       -5.0         --    --        --   230.7 x 164.7 um  place_e.rst
 place_e    79495ea  place   -0.4       -0.5         --    --        --   230.7 x 164.7 um  place_e.rst
+place_f    ec0bf7e  place   +4.6       0            --    --        --   232.0 x 165.8 um  --
+cts_a      ec0bf7e  cts     -0.6       -1.6         +6.1  --        --   232.0 x 165.8 um  cts.rst
+grt_a      ec0bf7e  groute  -1.4       -3.8         +8.0  0         --   232.0 x 165.8 um  cts.rst
+cts_b      ec0bf7e  cts     -0.5       -1.3         +7.7  --        --   232.0 x 165.8 um  cts.rst
+grt_b      ec0bf7e  groute  -1.2       -3.3         +7.8  0         --   232.0 x 165.8 um  --
 =========  =======  ======  =========  ===========  ====  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of

@@ -21,7 +21,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 STAGE_SETTINGS := flow/config.mk flow/tech.tcl $(CONSTRAINTS)
 
-.PHONY: ci test-units signoff-function all synth units floorplan power scan global_place place stitch cts global_route route final signoff picture-final check check-global-place check-bad-input picture \
+.PHONY: ci test-units signoff-function all synth units floorplan power scan global_place place stitch cts global_route route eco final signoff picture-final check check-global-place check-bad-input picture \
         ci-flow signoff-early clean-flow FORCE
 all: place check picture
 
@@ -153,8 +153,17 @@ $(BUILD)/10_route.odb: $(BUILD)/10_route.sha
 
 route: $(BUILD)/10_route.odb
 
+# Timing ECO on the routed database, with extracted wires
+$(BUILD)/11_eco.sha: $(BUILD)/10_route.odb flow/eco.tcl $(LATE_SETTINGS) flow/route.mk FORCE
+	$(digest)
+
+$(BUILD)/11_eco.odb: $(BUILD)/11_eco.sha
+	$(call stage,eco)
+
+eco: $(BUILD)/11_eco.odb
+
 # Extraction, final database, netlist and DEF
-$(BUILD)/final.sha: $(BUILD)/10_route.odb flow/final.tcl $(LATE_SETTINGS) flow/route.mk FORCE
+$(BUILD)/final.sha: $(BUILD)/11_eco.odb flow/final.tcl $(LATE_SETTINGS) flow/route.mk FORCE
 	$(digest)
 
 $(BUILD)/final.odb: $(BUILD)/final.sha

@@ -119,8 +119,9 @@ check "no row in the keep-out" [expr {$inside == 0}] "$inside found"
 set path_codes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
   $::odb::dbWireDecoder_VWIRE]
 set point_codes [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+set ::wire_decoder [odb::dbWireDecoder]
 proc read_wire {wire x0 y0} {
-  set decoder [odb::dbWireDecoder]
+  set decoder $::wire_decoder
   $decoder begin $wire
   set layers {}
   set inside 0
@@ -136,7 +137,6 @@ proc read_wire {wire x0 y0} {
       if {$x > $x0 && $y > $y0} { set inside 1 }
     }
   }
-  odb::delete_dbWireDecoder $decoder
   list [dict keys $layers] $inside
 }
 

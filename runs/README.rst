@@ -24,6 +24,8 @@ cts_a      ec0bf7e  cts     -0.6       -1.6         +6.1  --        --   232.0 x
 grt_a      ec0bf7e  groute  -1.4       -3.8         +8.0  0         --   232.0 x 165.8 um  cts.rst
 cts_b      ec0bf7e  cts     -0.5       -1.3         +7.7  --        --   232.0 x 165.8 um  cts.rst
 grt_b      ec0bf7e  groute  -1.2       -3.3         +7.8  0         --   232.0 x 165.8 um  --
+route_b    ec0bf7e  route   -11.6      -32.8        -15.1 0         0    232.0 x 165.8 um  route.rst
+signoff_a  ec0bf7e  signoff -11.6      -32.8 (b)    -22.1 --        0    232.0 x 165.8 um  signoff.rst
 =========  =======  ======  =========  ===========  ====  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -31,4 +33,9 @@ commit 0d68bb9; it was not committed. place_b also has a study that repaired
 its global placement with SLVT allowed (WNS -173.7 ps, TNS -62,604 ps, 3.5%
 SLVT), recorded in place_b.rst.
 
-place.png is the layout picture of place_e.
+(b) the sign-off counts 6 setup endpoints, 32.8 ps in all; its hold figure
+is the worst over SS, TT and FF (-22.1 ps at SS). The route_b figures are the
+flow's own extraction of the routed database.
+
+place.png is the layout picture of place_e, final.png that of route_b (fill
+left out).

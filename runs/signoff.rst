@@ -1,0 +1,80 @@
+signoff_a: first full sign-off run on the routed design
+=======================================================
+
+Inputs: RTL frozen at ec0bf7e, flow of commit 142b387 with the route stage
+of route_b, database build/flow/final.odb before any timing ECO.
+``signoff run signoff/fulmar_rzf.toml --record`` took 2,471 s; the
+figures went to runs/signoff.csv. Both modes (func, shift) were timed flat at
+SS, TT and FF on parasitics that the sign-off extracted itself.
+
+Verdict and checks
+------------------
+
+The verdict was SIGNOFF FAIL. Twelve checks passed outright, four had nothing
+to judge (frozen, rebuilt, levels, faults), and three missed their limits
+(slack, clocks, electrical). Fifteen more failed only because signoff/pending
+still held rows for them from before routing, under which nothing failed
+(placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
+parasitics, sdc, constrained, exceptions, record). Those rows are removed.
+
+=============  ==================================================================
+check          result of signoff_a
+=============  ==================================================================
+bench          13 of 13 on RTL, FIGURE subband_cycles 37,024, lanes 4
+gatesim        18 of 18: every run on the synthesized and final netlists from
+               three random starts and all ones
+mutants        28 of 30, 17 of 20 control
+coverage       99.9% lines, 99.5% branches
+equiv, rtl     pass (compared with scan_en = 0; scan_out not compared)
+structure      pass (reg_wdata[31:16] listed as unread)
+crossings      pass (reset, two synchronizers, two qualified groups)
+routing        0 router violations, 0 opens, 0 shorts, nothing above M7
+drc            258 rules, no marker; the deck ran on 82 of the die's 408 windows
+lvs            pass, 222 ports on their pins, 0 shorts
+power          86.07 mW at TT on the workload run, 100% of pins annotated
+ir             VDD 0.77%, VSS 0.70% (limit 3%), fed over the 21 M7 pin shapes
+clocks         port-register skew 41.4 ps passes; clock-pin slew at TT 67.1 ps
+               on 2 of 15,303 pins (limit 60 ps)
+electrical     19 pins over 320 ps at SS, the worst 4.0 ns (see below)
+slack          setup -11.6 ps at SS (6 endpoints); hold -22.1 ps at SS,
+               -16.6 ps at TT, -15.1 ps at FF (61, 116, 202 endpoints)
+=============  ==================================================================
+
+The tool's lines::
+
+    OPEN  slack        29 of 36 items passed, 972 s
+        fail setup/func/SS: -0.011612 ns (at least 0), u_update.rs_first$_DFF_P_/QN to u_update.rho_acc[37]$_DFFE_PP_/D; 6 of 30969 endpoints miss, by 0.03278 ns in all
+        fail hold/func/FF: -0.015097 ns (at least 0), g_lane[0].u_lane.in_half$_DFF_P_/QN to g_lane[0].u_lane.u_sram.u_macro/addr_in[7]; 202 of 30964 endpoints miss, by 0.9994 ns in all
+    OPEN  clocks       14 of 16 items passed, 1848 s
+        fail slew/func/TT: 67.129 ps (at most 60), u_chin.done_stage1[3]$_SDFF_PP0_/CLK; 2 of 15303 pins over
+    OPEN  electrical   7 of 13 items passed, 945 s
+        fail slew/func/SS: 19 pins over; worst u_update.lp_cs_im[70]$_DFF_P_/D 4.015 ns (at most 0.32), u_update.lp_cs_im[69]$_DFF_P_/D 3.979 ns (at most 0.32)
+
+Causes and fixes
+----------------
+
+The 4 ns slews are all on one net, scan_out_tie_lo. The RTL's constant zero
+(the scan outputs' tie in the RTL, SRAM write-data bits and the constant
+inputs of a few update-unit flops) came out of synthesis as one TIELO cell,
+and the flow never split it, so one weak cell drove 75 loads across the die.
+The other 9 pins are gate inputs at up to 323 ps.
+
+The hold misses are a few ps each, mostly at scan inputs and at lane 0's SRAM
+inputs, and appear only with extracted wires: the flow's own extraction after
+routing gave hold -15.1 ps, TNS -999 ps at FF where global routing had given
++7.8 ps.
+
+The fix is a timing ECO stage on the routed database (flow/eco.tcl): it
+extracts the wires, gives every tie load its own tie cell, repairs slew,
+setup and hold, takes the wires off the nets of every new, moved or resized
+cell and routes them again. Its first run was stopped by the kernel's memory
+limit while it ran beside this sign-off run (peak 33 GB); it is being run
+again alone.
+
+What this does not show
+-----------------------
+
+The DRC deck ran on 82 of 408 windows, which the tool draws at random; the
+rest of the die was not checked in this run. Power and IR drop rest on the
+SRAMs' abstract model (3 mW each) and are estimates. The clock-pin slew misses
+have not been traced yet.

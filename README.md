@@ -7,38 +7,52 @@ four conjugate-gradient iterations per layer, without forming an inverse. It
 is hardened on ASAP7 as one flat block at 983.04 MHz (SS, 0.63 V, 100 C), with
 four complex MAC lanes and seven SRAM macros.
 
-**The design is not signed off.** The RTL is frozen, and the flow runs from synthesis through scan stitching, clock trees and global routing with timing within 1.2 ps of the core clock and hold met at the fast corner (run grt_b). Detailed routing, the GDS and the full sign-off run are the current work.
+**The design is not signed off.** The full sign-off run on the routed
+design (run signoff_a, `signoff run signoff/fulmar_rzf.toml`, 2,471 s) ended
+SIGNOFF FAIL with three checks over their limits: setup slack -11.6 ps at
+SS on 6 endpoints, hold slack -22.1 ps (worst of SS, TT and FF), clock-pin
+slew of 67.1 ps at TT on 2 pins, and slew on one die-wide tie net. Routing,
+DRC, LVS, IR drop, power, equivalence, crossings and the gate-level bench
+pass. A timing ECO stage on the routed database is the current work; see
+signoff/pending and runs/signoff.rst.
 
-![placed layout](runs/place.png)
+![routed layout](runs/final.png)
 
-The picture shows the placed design of run place_e: channel SRAMs on the west
-and east edges, the three vector SRAMs in the centre column, flops in green,
-the north-east keep-out in red.
+The picture shows the routed design of run route_b without its fill:
+channel SRAMs on the west and east edges, the three vector SRAMs in the
+centre column, flops in green, buffers in yellow, the M7 supply pins as blue
+lines and the north-east keep-out in red.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, which are listed in
-[runs/README.rst](runs/README.rst). The RTL and bench figures come from commit 1e43da5 (RTL frozen at ec0bf7e).
+[runs/README.rst](runs/README.rst). The RTL and bench figures come from commit 1e43da5 (RTL frozen at ec0bf7e); the sign-off figures from run signoff_a on the flow of commit 142b387.
 
 | target | required | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, func | 1017.2 ps, WNS >= 0 | WNS -1.2 ps, TNS -3.3 ps after global routing, propagated clocks | open (not routed, not signed off) | grt_b |
-| hold at FF | >= 0 | +7.8 ps after global routing | met (flow figure) | grt_b |
-| cfg clock at SS, func | 4069.0 ps | met with about 1,800 ps of slack | met (flow figure) | place_e |
-| latency, wout_ready high | 150,000 / LANES = 37,500 cycles | 37,024 cycles, LANES = 4 | met (RTL) | signoff --only bench |
-| bit-exact weights | every beat | 13 of 13 bench items pass on RTL; gatesim passes on the synthesized and the clock-tree netlists | met (RTL, netlists) | signoff --only bench, gatesim |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | met | signoff --only mutants |
-| coverage | 90% lines and branches | 99.9% lines, 99.5% branches | met | signoff --only coverage |
-| outline | 1.4:1 at 54% | die 231.984 x 165.780 um, 53.8% at the floorplan | met | place_f, floorplan check |
-| keep-out 15 x 15 um north-east | empty | no cell, row, wire, pin or strap | met | floorplan check |
-| pin edges | chin west, wout east, reg and clocks north | all on their edges | met | floorplan check |
-| routing layers | M1 to M7 | M2 to M7 for signals, M4 to M7 for clocks; nothing above M7 | met (settings) | floorplan check |
-| SLVT share | at most 25% of cells | 0.1% | met | check on 8_cts.odb |
-| scan | eight chains, 0 to 6 on core_clk, 7 on cfg_clk | 2,175 or 2,176 flops on chains 0 to 6, 75 on chain 7; shift simulation passes on the stitched netlist | met (stitched netlist) | make scan-shift on 7_stitch.v |
-| control outputs after reset | never X | no X in the four-state simulation | met (stitched netlist) | make four-state on 7_stitch.v |
-| static IR drop | 3% per rail | not measured | open | -- |
-| placed cells | about 50,000 (estimate) | 123,591 and 3,995 taps after the clock tree | see below | cts_b |
-| sign-off | SIGNOFF PASS | not run in full | open | -- |
+| core clock at SS, func | 1017.2 ps, setup slack >= 0 | -11.6 ps on 6 of 30,969 endpoints | open | signoff_a |
+| hold, SS, TT and FF, both modes | >= 0 | -22.1 ps at SS, -16.6 ps at TT, -15.1 ps at FF | open | signoff_a |
+| cfg clock | 4069.0 ps | met | met | signoff_a |
+| port-register skew | ASAP7 bar of the sign-off | 41.4 ps | met | signoff_a |
+| clock-pin slew at TT | 60 ps | 67.1 ps on 2 of 15,303 pins | open | signoff_a |
+| slew, capacitance, fanout | Liberty and SDC | 19 pins over 320 ps at SS, one tie net | open | signoff_a |
+| latency, wout_ready high | 150,000 / LANES = 37,500 cycles | 37,024 cycles, LANES = 4 | met | signoff_a bench |
+| bit-exact weights | every beat | 13 of 13 on RTL, 18 of 18 on the synthesized and final netlists | met | signoff_a bench, gatesim |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | met | signoff_a |
+| coverage | 90% lines and branches | 99.9% lines, 99.5% branches | met | signoff_a |
+| equivalence, crossings, structure | pass | pass | met | signoff_a |
+| routing on M1 to M7 | no violation, open or short | 0, 0, 0; nothing above M7 | met | signoff_a |
+| DRC, LVS | clean | clean (DRC deck on 82 of 408 windows) | met | signoff_a |
+| static IR drop | 3% per rail | VDD 0.77%, VSS 0.70% | met (estimate, abstract SRAMs) | signoff_a |
+| power | reported | 86.07 mW at TT on the workload run | -- | signoff_a |
+| outline | 1.4:1 at 54% | die 231.984 x 165.780 um, 53.8% at the floorplan | met | make check-final |
+| keep-out, pin edges, macro orientation | as specified | pass | met | make check-final |
+| SLVT share | at most 25% of cells | 0.1% | met | make check-final |
+| scan | eight chains, 0 to 6 on core_clk, 7 on cfg_clk | 2,175 or 2,176 flops on chains 0 to 6, 75 on chain 7; shift simulation of the final netlist passes | met | make check-final, make scan-shift |
+| control outputs after reset | never X | no X in the four-state simulation of the final netlist | met | make four-state |
+| clock latency and skew | reported | core_clk 362 to 517 ps at SS (global skew 155 ps), 238 to 316 ps at FF | -- | make clock-report |
+| placed cells | about 50,000 (estimate) | 123,440 cells, 163,023 taps and fill | see below | make check-final |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL | open | signoff_a |
 
 The planned size of about 50,000 placed cells was an estimate. Four full-size
 lanes, the update unit and the ports synthesize to 117,751 cells with 15,303
@@ -59,22 +73,24 @@ Closed:
 - the specification, interface specification and design review table (doc/);
 - the bit-exact reference model and its vectors (model/, tests/cases/);
 - the RTL at full size, frozen at ec0bf7e, and its self-checking testbench
-  with nine runs, which pass on RTL and on the synthesized and clock-tree
+  with nine runs, which pass on RTL and on the synthesized and final
   netlists; mutants and coverage meet their bars;
-- constraints for the func and shift modes; synthesis, floorplan, power grid,
-  scan replacement and stitching, placement, clock tree and global routing
-  scripts, and the floorplan and scan check;
+- constraints for the func and shift modes; the flow from synthesis through
+  scan stitching, clock trees, routing and the GDS; `make signoff`;
 - the project's own checks: scan shift and four-state simulations, the clock
-  report and the final layout check, each with a bad-input target.
+  report and the final layout check, each with a bad-input target;
+- every sign-off check but slack, clocks and electrical (run signoff_a).
 
 Open (each is listed in signoff/pending with its figure):
-- detailed routing, the GDS and the full sign-off run (`make signoff`), with
-  IR drop, DRC and LVS;
+- setup and hold slack, the TT clock-pin slew on 2 pins and the tie net's
+  slew: the timing ECO stage (flow/eco.tcl) addresses them and has not been
+  signed off;
 - mutant survivor 16 (a bit of the residual difference that a bound and a
   search show out of reach, without a proof); survivors 19, 97, 102 and 109
   cannot reach the ports (runs/mutants.rst);
-- the clock tree's insertion delay of about 490 ps at SS and a global skew of
-  134 ps (runs/cts.rst).
+- the DRC deck ran on a random 82 of 408 windows;
+- CI time: `make ci` took about 39 minutes on a loaded machine, against an
+  aim of 20.
 
 ## Using the repository
 

@@ -153,7 +153,8 @@ $(BUILD)/10_route.odb: $(BUILD)/10_route.sha
 
 route: $(BUILD)/10_route.odb
 
-# Timing ECO on the routed database, with extracted wires
+# Timing ECO on the routed database, with extracted wires. Not on the path
+# to the final views yet: its detailed routing has not converged (run eco_a).
 $(BUILD)/11_eco.sha: $(BUILD)/10_route.odb flow/eco.tcl $(LATE_SETTINGS) flow/route.mk FORCE
 	$(digest)
 
@@ -163,7 +164,7 @@ $(BUILD)/11_eco.odb: $(BUILD)/11_eco.sha
 eco: $(BUILD)/11_eco.odb
 
 # Extraction, final database, netlist and DEF
-$(BUILD)/final.sha: $(BUILD)/11_eco.odb flow/final.tcl $(LATE_SETTINGS) flow/route.mk FORCE
+$(BUILD)/final.sha: $(BUILD)/10_route.odb flow/final.tcl $(LATE_SETTINGS) flow/route.mk FORCE
 	$(digest)
 
 $(BUILD)/final.odb: $(BUILD)/final.sha

@@ -1,6 +1,6 @@
 # fulmar_rzf extraction and final views
 
-read_db build/flow/11_eco.odb
+read_db build/flow/10_route.odb
 source flow/tech.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc

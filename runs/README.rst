@@ -26,6 +26,7 @@ cts_b      ec0bf7e  cts     -0.5       -1.3         +7.7  --        --   232.0 x
 grt_b      ec0bf7e  groute  -1.2       -3.3         +7.8  0         --   232.0 x 165.8 um  --
 route_b    ec0bf7e  route   -11.6      -32.8        -15.1 0         0    232.0 x 165.8 um  route.rst
 signoff_a  ec0bf7e  signoff -11.6      -32.8 (b)    -22.1 --        0    232.0 x 165.8 um  signoff.rst
+eco_a      ec0bf7e  eco     +5.3 (c)   0            +8.0  --        --   232.0 x 165.8 um  eco.rst
 =========  =======  ======  =========  ===========  ====  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -36,6 +37,9 @@ SLVT), recorded in place_b.rst.
 (b) the sign-off counts 6 setup endpoints, 32.8 ps in all; its hold figure
 is the worst over SS, TT and FF (-22.1 ps at SS). The route_b figures are the
 flow's own extraction of the routed database.
+
+(c) after repair on extracted wires, before rerouting; the detailed routing
+of eco_a did not converge and was stopped.
 
 place.png is the layout picture of place_e, final.png that of route_b (fill
 left out).

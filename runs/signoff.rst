@@ -67,9 +67,9 @@ routing gave hold -15.1 ps, TNS -999 ps at FF where global routing had given
 The fix is a timing ECO stage on the routed database (flow/eco.tcl): it
 extracts the wires, gives every tie load its own tie cell, repairs slew,
 setup and hold, takes the wires off the nets of every new, moved or resized
-cell and routes them again. Its first run was stopped by the kernel's memory
-limit while it ran beside this sign-off run (peak 33 GB); it is being run
-again alone.
+cell and routes them again. Its repair met setup and hold on the extracted wires,
+but its detailed routing did not converge and was stopped (run eco_a,
+runs/eco.rst), so the misses above stand.
 
 What this does not show
 -----------------------

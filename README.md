@@ -13,8 +13,9 @@ SIGNOFF FAIL with three checks over their limits: setup slack -11.6 ps at
 SS on 6 endpoints, hold slack -22.1 ps (worst of SS, TT and FF), clock-pin
 slew of 67.1 ps at TT on 2 pins, and slew on one die-wide tie net. Routing,
 DRC, LVS, IR drop, power, equivalence, crossings and the gate-level bench
-pass. A timing ECO stage on the routed database is the current work; see
-signoff/pending and runs/signoff.rst.
+pass. A timing ECO stage on the routed database met setup and hold before
+rerouting, but its detailed routing did not converge (run eco_a); see
+signoff/pending, runs/signoff.rst and runs/eco.rst.
 
 ![routed layout](runs/final.png)
 
@@ -83,8 +84,11 @@ Closed:
 
 Open (each is listed in signoff/pending with its figure):
 - setup and hold slack, the TT clock-pin slew on 2 pins and the tie net's
-  slew: the timing ECO stage (flow/eco.tcl) addresses them and has not been
-  signed off;
+  slew: the timing ECO stage (flow/eco.tcl, `make eco`) repairs them, but its
+  detailed routing did not converge (run eco_a), so it stays off the path to
+  the final views;
+- the scan shift simulation of the routed netlist gives X on chains 0 to 6
+  (it passes on the stitched netlist before the clock tree);
 - mutant survivor 16 (a bit of the residual difference that a bound and a
   search show out of reach, without a proof); survivors 19, 97, 102 and 109
   cannot reach the ports (runs/mutants.rst);

@@ -343,7 +343,7 @@ BAD_CHAIN ?= 3
 
 # The whole netlist by default; an empty SCAN_SHIFT_ARGS simulates only the
 # shift-mode cone of SI, SE, CLK and scan_out, which takes a quarter of the time
-SCAN_SHIFT_ARGS ?= --full
+SCAN_SHIFT_ARGS ?= --full --timeout 2400
 
 # Cell models from the Liberty functions; ICGx1 comes from tb/models
 $(CELL_MODELS): tests/xsim/cell_models.py tb/models/ICGx1_ASAP7_75t_L.v

@@ -296,18 +296,38 @@ def model_sequential(cell, inputs, body, primitives):
     return False
 
 
+# An unknown enable keeps the state only where it already equals the data
 def model_latch(cell, body):
     latch = cell["latch"]
     state, state_bar = latch["vars"]
     enable = to_verilog(parse_expression(latch["enable"]))
     data = to_verilog(parse_expression(latch["data_in"]))
+    for kind in ("clear", "preset"):
+        if kind in latch:
+            raise ValueError(f"{cell['name']}: latch {kind} is not modelled")
     body.append(f"  reg {state};")
     body.append(f"  wire {state_bar} = ~{state};")
     body.append("  always @*")
-    body.append(f"    if ({enable}) {state} = {data};")
-    for kind, value in (("clear", "1'b0"), ("preset", "1'b1")):
-        if kind in latch:
-            raise ValueError(f"{cell['name']}: latch {kind} is not modelled")
+    body.append(f"    if (({enable}) === 1'b1) {state} = {data};")
+    body.append(f"    else if (({enable}) !== 1'b0 && {state} !== ({data})) {state} = 1'bx;")
+
+
+# Next value of a statetable for inputs that may be unknown: every way of
+# resolving the unknown inputs to 0 or 1 must lead to the same row outcome
+def statetable_outcome(cell, rows, values):
+    unknown = [index for index, value in enumerate(values) if value == "x"]
+    outcomes = set()
+    for choice in itertools.product("01", repeat=len(unknown)):
+        levels = list(values)
+        for index, value in zip(unknown, choice):
+            levels[index] = value
+        for row_levels, next_value in rows:
+            if all(want == "-" or (want == "H") == (level == "1") for want, level in zip(row_levels, levels)):
+                outcomes.add(next_value)
+                break
+        else:
+            raise ValueError(f"{cell['name']}: statetable has no row for {''.join(levels)}")
+    return outcomes
 
 
 def model_statetable(cell, body):
@@ -315,26 +335,44 @@ def model_statetable(cell, body):
     if len(table["outputs"]) != 1:
         raise ValueError(f"{cell['name']}: statetable with several outputs")
     state = table["outputs"][0]
-    body.append(f"  reg {state};")
-    body.append("  always @*")
-    rows = [row.strip() for row in table["table"].split(",") if row.strip()]
-    first = True
-    for row in rows:
-        levels, _, next_value = [part.split() for part in row.split(":")]
-        terms = []
-        for name, level in zip(table["inputs"], levels):
-            if level == "L":
-                terms.append(f"~{name}")
-            elif level == "H":
-                terms.append(name)
-            elif level != "-":
-                raise ValueError(f"{cell['name']}: statetable level '{level}'")
-        condition = " & ".join(terms) if terms else "1'b1"
-        value = {"L": "1'b0", "H": "1'b1", "N": None, "-": "1'bx"}[next_value[0]]
-        if value is None:
+    inputs = table["inputs"]
+    rows = []
+    for row in (row.strip() for row in table["table"].split(",")):
+        if not row:
             continue
-        body.append(f"    {'if' if first else 'else if'} ({condition}) {state} = {value};")
-        first = False
+        levels, current, next_value = [part.split() for part in row.split(":")]
+        if len(levels) != len(inputs) or current != ["-"] or len(next_value) != 1:
+            raise ValueError(f"{cell['name']}: statetable row '{row}' is not modelled")
+        for level in levels:
+            if level not in ("L", "H", "-"):
+                raise ValueError(f"{cell['name']}: statetable level '{level}'")
+        if next_value[0] not in ("L", "H", "N", "-"):
+            raise ValueError(f"{cell['name']}: statetable next state '{next_value[0]}'")
+        rows.append((levels, next_value[0]))
+
+    # Read a floating input as X, then list every 0/1/X combination
+    width = len(inputs)
+    body.append(f"  reg {state};")
+    body.append(f"  wire [{width - 1}:0] table_inputs = {{{', '.join(inputs)}}} ^ {width}'b0;")
+    body.append("  always @*")
+    body.append("    case (table_inputs)")
+    for values in itertools.product("01x", repeat=width):
+        outcomes = statetable_outcome(cell, rows, values)
+        if outcomes == {"N"}:
+            continue
+        if outcomes == {"L"}:
+            action = f"{state} = 1'b0;"
+        elif outcomes == {"H"}:
+            action = f"{state} = 1'b1;"
+        elif outcomes == {"N", "L"}:
+            action = f"if ({state} !== 1'b0) {state} = 1'bx;"
+        elif outcomes == {"N", "H"}:
+            action = f"if ({state} !== 1'b1) {state} = 1'bx;"
+        else:
+            action = f"{state} = 1'bx;"
+        body.append(f"      {width}'b{''.join(values)}: {action}")
+    body.append("      default: ;")
+    body.append("    endcase")
 
 
 def model_cell(cell, primitives):

@@ -87,12 +87,16 @@ Open (each is listed in signoff/pending with its figure):
   slew: the timing ECO stage (flow/eco.tcl, `make eco`) repairs them, but its
   detailed routing did not converge (run eco_a), so it stays off the path to
   the final views;
-- the scan shift simulation of the routed netlist gives X on chains 0 to 6
-  (it passes on the stitched netlist before the clock tree);
 - mutant survivor 16 (a bit of the residual difference that a bound and a
   search show out of reach, without a proof); survivors 19, 97, 102 and 109
   cannot reach the ports (runs/mutants.rst);
 - the DRC deck ran on a random 82 of 408 windows;
+- weaknesses of the own checks: the cell-model self-test (tests/xsim/cells_tb.sv)
+  covers the ICGx1 model but no generated clock gate, and the ICGx1 model in
+  tb/models keeps its old state when CLK is unknown; the first scan shift run
+  of the routed netlist failed on the generated ICGx5 model, which kept an
+  unknown state while ENA was unknown and SE was 1, and passes since that
+  model follows the cell's table for unknown inputs;
 - CI time: `make ci` took about 39 minutes on a loaded machine, against an
   aim of 20.
 

@@ -32,17 +32,52 @@ layers          M2 to M7 for signals, M1, M2 and M5 to M7 for    signoff_b
                 supply
 ==============  ===============================================  =========
 
-The keep-out holds no cell, wire, pin or strap of the block. The floorplan
-puts a placement blockage and a routing obstruction on every routing layer
-over it, so that the corner stays free for the chip.
+The keep-out holds no cell, wire, pin or strap of the block, and it is
+left for a macro of yours. In the block's own database a placement blockage
+and a routing obstruction on every routing layer keep the block's placer and
+router out of the corner. The abstract leaves it open. It has no pin and no
+OBS shape in the keep-out on any layer (M1 to M9, Pad and the implant
+layers), so nothing in it stops your router from reaching a macro there. No
+route into the corner has been run at the chip level.
+
+Placing a macro in the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's technology LEF defines no OVERLAP layer, so the abstract cannot
+describe an L-shaped block. A placer takes the block's outline from its SIZE,
+the full 231.984 x 165.780 um rectangle, and counts the keep-out as part of
+the block. Run abstract_keepout shows this in OpenROAD. It placed the
+abstract at R0 in a small chip, with a 15 x 15 um stand-in macro and one
+buffer:
+
+===========================================  =========================================================
+step                                         result (run abstract_keepout)
+===========================================  =========================================================
+place_macro, stand-in in the keep-out        error MPL-0041, overlap with u_block, left unplaced
+place_macro -exact -allow_overlap, the same  placed
+check_placement, stand-in in the keep-out    passes
+check_placement, stand-in inside the block   passes, so it does not compare one macro with another
+check_placement, buffer in the keep-out      fails, DPL-0005 "u_buffer overlaps u_block"
+detailed_placement of that buffer            moved out to the block's north edge
+===========================================  =========================================================
+
+Place your macro in the keep-out with the overlap allowed, for example with
+``place_macro -exact -allow_overlap`` in OpenROAD, at the block's origin plus
+(216.984, 150.780) um. Waive the overlap of that one pair in any macro
+overlap check that you run. check_placement does not look at the pair, so
+check from the coordinates that the macro lies inside the keep-out. Standard
+cells of yours cannot use the corner, because the detailed placer sees it as
+part of the block.
 
 Orientation
 ~~~~~~~~~~~
 
-Only R0 was built, timed and checked. In principle the hard macro can also be
-placed MX, MY or R180, because the timing inside the block and the extracted
-parasitics do not depend on its orientation. The pins then move to the
-mirrored edge:
+R0 is the only supported orientation. It is the only one that was built,
+timed and checked, and the abstract declares no SYMMETRY, which in LEF allows
+R0 alone. Note that OpenROAD's place_macro does not enforce this, and placed
+the block at MY without a message in run abstract_keepout. The timing inside
+the block and the extracted parasitics do not depend on orientation, but a
+mirrored block would move its pins and its keep-out to other edges:
 
 ===========  ==============  ==============  ====================  ===========  ==========
 orientation  channel-in      weight-out      register port,        scan         keep-out
@@ -54,10 +89,8 @@ MX           west            east            south                 north        
 R180         east            west            south                 north        south-west
 ===========  ==============  ==============  ====================  ===========  ==========
 
-Note that the keep-out moves with the block. If the chip needs the free
-corner in one place, that limits the orientations you can use. No mirrored
-orientation has been through DRC, LVS or timing at the chip level, and
-whether mirrored pins land on the chip's tracks was not checked.
+No mirrored orientation has been through DRC, LVS or timing at the chip
+level, and whether mirrored pins land on the chip's tracks was not checked.
 
 Signal pins
 -----------
@@ -89,8 +122,7 @@ Supply pins
 The block's VDD and VSS pins are its M7 straps. They run north to south over
 the full core height, and your M8 grid must cross them east to west with
 V7 cuts where an M8 strap meets an M7 pin of its own net. The block draws
-nothing on M8, so your M8 straps can run anywhere over the block except the
-keep-out.
+nothing on M8, so your M8 straps can run anywhere over the block.
 
 =================  ==================================================  =========
 item               value                                               run
@@ -298,7 +330,8 @@ final database.
 ===============================  ===================================================
 file                             contents
 ===============================  ===================================================
-fulmar_rzf.lef                   abstract with pins and obstructions
+fulmar_rzf.lef                   abstract with pins and obstructions, the keep-out
+                                 left open
 fulmar_rzf_SS.lib, _TT, _FF      timing models in func mode, one per corner
 fulmar_rzf.v                     final netlist
 fulmar_rzf_SS.spef, _TT, _FF     extracted parasitics, one per corner

@@ -2,7 +2,7 @@
 
 set views $::env(VIEWS_DIR)
 set design fulmar_rzf
-set keep_out 15.0
+set keep_out $::env(KEEP_OUT_UM)
 set failures 0
 
 proc note {message} { puts "check_views: $message" }
@@ -86,39 +86,42 @@ foreach net {VDD VSS} {
   if {![dict exists $supplies "$net M7"]} { fail "no $net pin on M7" } else { pass "$net pin on M7" }
 }
 
-# Obstructions, and their cover of the keep-out on each layer
-set covered {}
-set partial {}
-set open {}
+# Obstructions on each layer, and none of them in the keep-out
 set per_layer {}
+set inside {}
 foreach box [$master getObstructions] {
-  dict incr per_layer [[$box getTechLayer] getName]
-}
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  set name [$layer getName]
-  set area 0
-  foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getName] ne $name} continue
-    set x0 [expr {max([$box xMin], $keep_left)}]
-    set y0 [expr {max([$box yMin], $keep_bottom)}]
-    set x1 [expr {min([$box xMax], [$master getWidth])}]
-    set y1 [expr {min([$box yMax], [$master getHeight])}]
-    if {$x1 > $x0 && $y1 > $y0} { set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}] }
-  }
-  set share [expr {$area / (double([$master getWidth] - $keep_left) * ([$master getHeight] - $keep_bottom))}]
-  if {$share >= 0.999} { lappend covered $name } elseif {$share > 0} { lappend partial $name } else { lappend open $name }
+  set name [[$box getTechLayer] getName]
+  dict incr per_layer $name
+  if {[$box xMax] > $keep_left && [$box yMax] > $keep_bottom} { dict incr inside $name }
 }
 dict for {layer count} $per_layer { note "obstructions on $layer: $count" }
 note "keep-out [format %.3f [expr {$keep_left / double($dbu)}]] to [format %.3f $width] um by\
-  [format %.3f [expr {$keep_bottom / double($dbu)}]] to [format %.3f $height] um: obstructed on {$covered},\
-  partly on {$partial}, open on {$open}"
-
-# Keep M1 to M7 out of the corner, as the block does
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  if {$layer ni $covered} { fail "keep-out not obstructed on $layer" }
+  [format %.3f [expr {$keep_bottom / double($dbu)}]] to [format %.3f $height] um"
+if {[dict size $inside]} {
+  dict for {layer count} $inside { fail "obstruction shapes inside the north-east keep-out on $layer: $count" }
+} else {
+  pass "no obstruction inside the north-east keep-out, on any layer"
 }
-if {[lsearch -exact $covered M1] >= 0 && [lsearch -exact $covered M7] >= 0} { pass "keep-out obstructed on M1 to M7" }
+foreach polygon [$master getPolygonObstructions] {
+  set box [$polygon getBBox]
+  if {[$box xMax] > $keep_left && [$box yMax] > $keep_bottom} {
+    fail "polygon obstruction on [[$polygon getTechLayer] getName] inside the north-east keep-out"
+  }
+}
+
+# Check that M1 to M7 still obstruct the rest of the block
+set bare {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  if {![dict exists $per_layer $layer]} { lappend bare $layer }
+}
+if {[llength $bare]} { fail "no obstruction on $bare" } else { pass "obstructions on M1 to M7" }
+
+# Check for no SYMMETRY, since R0 is the only supported orientation
+set symmetry {}
+if {[$master getSymmetryX]} { lappend symmetry X }
+if {[$master getSymmetryY]} { lappend symmetry Y }
+if {[$master getSymmetryR90]} { lappend symmetry R90 }
+if {[llength $symmetry]} { fail "the abstract declares SYMMETRY $symmetry" } else { pass "no SYMMETRY, R0 only" }
 
 # Read the timing models
 foreach corner {SS TT FF} {

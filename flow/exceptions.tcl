@@ -4,7 +4,6 @@ set database $::env(EXCEPTIONS_DB)
 set mode $::env(EXCEPTIONS_MODE)
 set sdc [expr {[info exists ::env(EXCEPTIONS_SDC)] && $::env(EXCEPTIONS_SDC) ne "" ? $::env(EXCEPTIONS_SDC) : "constraints/$mode.sdc"}]
 set spef [expr {[info exists ::env(EXCEPTIONS_SPEF)] ? $::env(EXCEPTIONS_SPEF) : ""}]
-set inside_budget [expr {[info exists ::env(WOUT_INSIDE_BUDGET)] ? $::env(WOUT_INSIDE_BUDGET) : 470.0}]
 set path_count [expr {[info exists ::env(EXCEPTIONS_PATH_COUNT)] ? $::env(EXCEPTIONS_PATH_COUNT) : 8}]
 set failures 0
 
@@ -57,7 +56,7 @@ read_sdc $sdc
 set period [get_property [get_clocks core_clk] period]
 note "core_clk period [format %.1f $period] ps, [llength $::exceptions::made] path exceptions in the constraints"
 
-# Find the registers and clock gates by their netlist names
+# Find the registers and clock gates by query
 proc pin_of {inst name} {
   foreach pin [get_pins -of_objects $inst] {
     if {[string match */$name [get_full_name $pin]]} { return $pin }
@@ -65,23 +64,17 @@ proc pin_of {inst name} {
   stop "[get_full_name $inst] has no pin $name"
 }
 
-set broadcast_regs {}
-set broadcast_inputs {}
-set ready_reg ""
-foreach inst [get_cells *] {
-  set name [get_full_name $inst]
-  if {[regexp {^u_update\.bcast\[\d+\]\$} $name]} {
-    lappend broadcast_regs $inst
-  } elseif {[regexp {^g_lane\[\d+\]\.u_lane\.bcast_q\[\d+\]\$} $name]} {
-    lappend broadcast_inputs $inst
-  } elseif {[regexp {^u_wout\.ready_q\$} $name]} {
-    set ready_reg $inst
-  }
+proc found {what objects} {
+  if {![llength $objects]} { fail "no $what in the netlist" }
+  return $objects
 }
-set gates [get_cells -filter {ref_name =~ ICG*} *]
-if {$ready_reg eq ""} { stop "no register u_wout.ready_q in the netlist" }
-note "[llength $broadcast_regs] broadcast registers, [llength $broadcast_inputs] lane broadcast inputs,\
-  [llength $gates] clock gates"
+
+set broadcast_regs [found "broadcast register u_update.bcast" [get_cells -quiet -regexp {u_update\.bcast\[\d+\]\$.*}]]
+set broadcast_inputs [found "lane broadcast register bcast_q" \
+  [get_cells -quiet -regexp {g_lane\[\d+\]\.u_lane\.bcast_q\[\d+\]\$.*}]]
+set ready_reg [get_cells -quiet -regexp {u_wout\.ready_q\$.*}]
+if {[llength $ready_reg] != 1} { stop "[llength $ready_reg] registers u_wout.ready_q in the netlist, not one" }
+set gates [found "clock gate (ICG*)" [get_cells -quiet -filter {ref_name =~ ICG*} *]]
 
 set ready_port [get_ports wout_ready]
 set ready_clock [pin_of $ready_reg CLK]
@@ -95,31 +88,48 @@ proc scan_enabled {inst} {
   return 0
 }
 
-# Endpoints of a start, scan inputs left out
-proc fanout_ends {from} {
+# Register inputs in the logic cone of a set of pins, traced through every arc
+# so that case analysis hides none of them; scan inputs and ports are left out
+proc register_inputs {from} {
   set ends {}
-  foreach end [sta::find_timing_paths -from $from -path_delay max -corner slow -group_path_count 1000000 \
-                 -endpoint_path_count 1] {
-    if {![string match */SI [get_full_name [$end pin]]]} { lappend ends [$end pin] }
+  foreach pin [get_fanout -from $from -flat -endpoints_only -trace_arcs all] {
+    if {[string match *_p_Port $pin]} {
+      note "[get_full_name $pin]: output port in the cone of [llength $from] pins, not a register"
+      continue
+    }
+    if {![string match */SI [get_full_name $pin]]} { lappend ends $pin }
   }
   return $ends
 }
 
+proc output_pins {insts} {
+  return [get_pins -of_objects $insts -filter "direction == output"]
+}
+
+# The broadcast endpoints are every register input that the broadcast
+# registers reach outside themselves, and every lane's bcast_q
+set broadcast_ends [lmap inst $broadcast_inputs { pin_of $inst D }]
+foreach pin [register_inputs [output_pins $broadcast_regs]] {
+  if {[get_cells -of_objects $pin] ni $broadcast_regs} { lappend broadcast_ends $pin }
+}
+set broadcast_ends [lsort -unique $broadcast_ends]
+
 # The freeze registers take the registered ready; synthesis merges the units'
 # identical copies, so they are found from ready_q rather than by name
-set freeze_data [fanout_ends $ready_clock]
-set freeze_regs [lmap pin $freeze_data { get_cells -of_objects $pin }]
+set freeze_data [register_inputs [output_pins $ready_reg]]
+set freeze_regs [found "freeze register behind u_wout.ready_q" [lmap pin $freeze_data { get_cells -of_objects $pin }]]
 foreach inst $freeze_regs { note "freeze register [get_full_name $inst]" }
 set freeze_clocks [lmap inst $freeze_regs { pin_of $inst CLK }]
 
-# The output registers load on the pin itself
-set output_data {}
-foreach pin [fanout_ends $ready_port] {
-  if {$pin ne $ready_data} { lappend output_data $pin }
-}
+# The output registers take the pin itself
+set ready_ends [found "register input behind wout_ready" [register_inputs $ready_port]]
+set output_data [lsearch -all -inline -exact -not $ready_ends $ready_data]
+note "[llength $broadcast_regs] broadcast registers, [llength $broadcast_ends] broadcast endpoints\
+  ([llength $broadcast_inputs] lane bcast_q), [llength $gates] clock gates, [llength $ready_ends] register inputs\
+  behind wout_ready"
 
 set groups [list \
-  broadcast [list [lmap inst $broadcast_regs { pin_of $inst CLK }] [lmap inst $broadcast_inputs { pin_of $inst D }]] \
+  broadcast [list [lmap inst $broadcast_regs { pin_of $inst CLK }] $broadcast_ends] \
   freeze [list [list $ready_port $ready_clock] [concat [list $ready_data] $freeze_data]] \
   gate_enable [list $freeze_clocks [lmap inst $gates { pin_of $inst ENA }]] \
   output_enable [list [list $ready_port] $output_data]]
@@ -267,26 +277,124 @@ foreach {group ends_of_group} $groups {
   }
 }
 
-# The pin's delay inside the block to the output registers
-set inside_worst ""
-foreach end [sta::find_timing_paths -from $ready_port -to $output_data -path_delay max -corner slow \
-               -group_path_count 1000000 -endpoint_path_count 1] {
+# Budget wout_ready inside the block from its own paths at the slow corner.
+# A path's budget is its required time less the port's arrival, which is the
+# input delay counted from the reference register's clock, so the capture
+# register's own insertion, its setup and the uncertainty all count.
+set ready_paths [sta::find_timing_paths -from $ready_port -to $ready_ends -path_delay max -corner slow \
+                   -group_path_count 1000000 -endpoint_path_count 1]
+set reached {}
+set over 0
+set ready_worst ""
+foreach end $ready_paths {
+  set pin [get_full_name [$end pin]]
+  dict set reached $pin 1
   set points [sta::path_end_property $end points]
-  set inside [expr {[sta::path_property [lindex $points end] arrival] - [sta::path_property [lindex $points 0] arrival]}]
-  if {$inside_worst eq "" || $inside > $inside_worst} {
-    set inside_worst $inside
-    set inside_end [get_full_name [$end pin]]
-    set inside_slack [sta::time_sta_ui [$end slack]]
+  set start [get_full_name [sta::path_property [lindex $points 0] pin]]
+  if {[$end is_unconstrained] || [$end check_role] ne "setup" || $start ne "wout_ready"} {
+    fail "wout_ready: the path to $pin starts at $start, check [$end check_role], not a setup check from the port"
+    continue
+  }
+  set port_arrival [sta::path_property [lindex $points 0] arrival]
+  set required [sta::time_sta_ui [$end data_required_time]]
+  set inside [expr {[sta::time_sta_ui [$end data_arrival_time]] - $port_arrival}]
+  set budget [expr {$required - $port_arrival}]
+  set slack [sta::time_sta_ui [$end slack]]
+  if {abs($budget - $inside - $slack) > 0.1} {
+    fail [format "wout_ready: to %s, budget %.1f ps less %.1f ps inside is not the slack %.1f ps" \
+      $pin $budget $inside $slack]
+  }
+  if {$inside > $budget} {
+    incr over
+    if {$over <= 10} { fail [format "wout_ready: %.1f ps inside the block to %s, over the budget of %.1f ps" $inside $pin $budget] }
+  }
+  if {$ready_worst eq "" || $budget - $inside < [lindex $ready_worst 2] - [lindex $ready_worst 1]} {
+    set ready_worst [list $end $inside $budget $slack $port_arrival $required]
   }
 }
-set loads 0
-foreach pin [get_pins -quiet -of_objects [get_nets [get_full_name $ready_port]]] {
-  if {[get_property $pin direction] eq "input"} { incr loads }
+if {$over > 10} { fail "wout_ready: [expr {$over - 10}] more register inputs over their budget" }
+
+# Every register input behind the pin must have a timed path
+set missing 0
+foreach pin $ready_ends {
+  if {[dict exists $reached [get_full_name $pin]]} continue
+  if {$mode ne "func" && [scan_enabled [get_cells -of_objects $pin]]} continue
+  incr missing
+  if {$missing <= 10} { fail "wout_ready: no timed path to [get_full_name $pin]" }
 }
-set message [format "wout_ready: %.1f ps inside the block to %s (budget %.1f ps, slack %.1f ps),\
-  port net with %d load%s, %d output register endpoints" $inside_worst $inside_end $inside_budget \
-  $inside_slack $loads [expr {$loads == 1 ? "" : "s"}] [llength $output_data]]
-if {$inside_worst > $inside_budget} { fail $message } else { pass $message }
+if {$missing > 10} { fail "wout_ready: [expr {$missing - 10}] more register inputs without a timed path" }
+
+# Split the worst path's required time into its parts
+if {$ready_worst eq ""} {
+  fail "wout_ready: no timed path from the port at the slow corner"
+} else {
+  lassign $ready_worst end inside budget slack port_arrival required
+  sta::set_report_path_format full_clock_expanded
+  sta::redirect_string_begin
+  sta::report_path_end $end
+  set report [sta::redirect_string_end]
+  set parts {}
+  foreach {key pattern} {
+    input_delay {input external delay}
+    uncertainty {clock uncertainty}
+    pessimism {clock reconvergence pessimism}
+    setup {library setup time}
+  } {
+    set line [string cat {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(?:[v^]\s+)?} $pattern {\s*$}]
+    if {![regexp -line $line $report -> delay time]} {
+      fail "wout_ready: no line '$pattern' in the report of the path to [get_full_name [$end pin]]"
+      set delay 0.0
+      set time 0.0
+    }
+    dict set parts $key [list $delay $time]
+  }
+  set edges [regexp -all -inline -line {^\s*\S+\s+(-?[0-9.]+)\s+clock core_clk \((?:rise|fall) edge\)} $report]
+  lassign [dict get $parts input_delay] input_delay input_time
+  if {abs($input_time - $port_arrival) > 0.1} {
+    fail [format "wout_ready: the report puts the port at %.1f ps, the path at %.1f ps" $input_time $port_arrival]
+  }
+  set capture_edge [lindex $edges end]
+  set capture_clock [expr {$required - [lindex [dict get $parts uncertainty] 0] \
+    - [lindex [dict get $parts pessimism] 0] - [lindex [dict get $parts setup] 0]}]
+  puts "wout_ready worst path at the slow corner:"
+  puts $report
+
+  # Count the port's loads and the buffers between it and the logic
+  set nets [get_nets -quiet [get_full_name $ready_port]]
+  if {![llength $nets]} { fail "wout_ready: no net named after the port" }
+  set port_loads [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]
+  set buffers 0
+  set levels 0
+  set tree_loads 0
+  while {[llength $nets]} {
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set inst [get_cells -of_objects $pin]
+      set cell [$inst liberty_cell]
+      if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+        incr buffers
+        lappend next {*}[get_nets -quiet -of_objects [output_pins $inst]]
+      } else {
+        incr tree_loads
+      }
+    }
+    if {[llength $next]} { incr levels }
+    set nets $next
+  }
+
+  note [format "wout_ready: port at %.1f ps, input delay %.1f ps after the reference clock arrival at %.1f ps" \
+    $port_arrival $input_delay [expr {$input_time - $input_delay}]]
+  note [format "wout_ready: required %.1f ps at %s, capture clock %.1f ps (edge %.1f, insertion %.1f),\
+    uncertainty %.1f ps, pessimism %.1f ps, setup %.1f ps" $required [get_full_name [$end pin]] $capture_clock \
+    $capture_edge [expr {$capture_clock - $capture_edge}] [expr {-[lindex [dict get $parts uncertainty] 0]}] \
+    [lindex [dict get $parts pessimism] 0] [expr {-[lindex [dict get $parts setup] 0]}]]
+  note "wout_ready: port net with $port_loads load[expr {$port_loads == 1 ? "" : "s"}], $buffers buffers in\
+    $levels levels behind it, $tree_loads logic pins after the buffers, [llength $ready_ends] register inputs"
+  set message [format "wout_ready: %.1f ps inside the block to %s, budget %.1f ps at the slow corner, slack %.1f ps,\
+    %d of %d register inputs timed" $inside [get_full_name [$end pin]] $budget $slack [dict size $reached] \
+    [llength $ready_ends]]
+  if {$over} { fail $message } else { pass $message }
+}
 
 if {$failures} {
   note "mode $mode: $failures failures"

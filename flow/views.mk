@@ -1,6 +1,6 @@
 # fulmar_rzf exception check and hand-off views
 
-.PHONY: check-exceptions check-exceptions-bad-input views check-views check-views-bad-input
+.PHONY: check-exceptions check-exceptions-bad-input views check-views check-views-bad-input abstract-placement
 
 VIEWS_INPUT ?= build/flow
 VIEWS_DIR ?= build/views
@@ -26,7 +26,8 @@ check-exceptions:
 	echo "check-exceptions: finished $$(date +%T), exit $$status"; exit $$status
 
 # The check must fail on a func SDC with a false path on one broadcast bit,
-# and on one with a multicycle path on the registered ready
+# on one with a multicycle path on the registered ready, and on one whose
+# wout_ready input delay leaves the block less than its path needs
 check-exceptions-bad-input:
 	@mkdir -p $(EXCEPTIONS_WORK) $(VIEWS_LOGS)
 	@cp constraints/func.sdc $(EXCEPTIONS_WORK)/broadcast_false_path.sdc
@@ -35,8 +36,14 @@ check-exceptions-bad-input:
 	@cp constraints/func.sdc $(EXCEPTIONS_WORK)/ready_multicycle.sdc
 	@echo 'set_multicycle_path 2 -setup -through [get_nets -of_objects [get_pins {u_wout.ready_q$$_DFF_P_/QN}]]' \
 	  >> $(EXCEPTIONS_WORK)/ready_multicycle.sdc
-	@for case in broadcast_false_path:broadcast ready_multicycle:freeze; do \
+	@# Raise the neighbour's share of the cycle from 510 ps to 700 ps, which is
+	@# more than the block's slack on wire estimates as well as on the extracted wires
+	@sed 's/^set wout_budget .*/set wout_budget 700.0/' constraints/func.sdc > $(EXCEPTIONS_WORK)/ready_input_delay.sdc
+	@if cmp -s constraints/func.sdc $(EXCEPTIONS_WORK)/ready_input_delay.sdc; then \
+	  echo "check-exceptions-bad-input: no wout_budget line to raise in constraints/func.sdc"; exit 1; fi
+	@for case in broadcast_false_path:broadcast ready_multicycle:freeze ready_input_delay:wout_ready; do \
 	  name=$${case%:*}; group=$${case#*:}; log=$(VIEWS_LOGS)/exceptions_$$name.log; \
+	  echo "check-exceptions-bad-input: $$name.sdc, started $$(date +%T)"; \
 	  if EXCEPTIONS_DB=$(VIEWS_INPUT)/final.odb EXCEPTIONS_MODE=func EXCEPTIONS_SDC=$(EXCEPTIONS_WORK)/$$name.sdc \
 	    EXCEPTIONS_SPEF= $(VIEWS_OPENROAD) flow/exceptions.tcl > $$log 2>&1; then \
 	    echo "check-exceptions-bad-input: the check passed $$name.sdc"; exit 1; fi; \
@@ -46,7 +53,7 @@ check-exceptions-bad-input:
 	  grep -q "^exceptions: FAIL  $$group" $$log || \
 	    { echo "check-exceptions-bad-input: the check failed on $$name.sdc, but not on group $$group"; exit 1; }; \
 	done
-	@echo "check-exceptions-bad-input: the check failed on both exceptions, as it must"
+	@echo "check-exceptions-bad-input: the check failed on every bad input, as it must"
 
 # Hand-off views of the final database, one OpenROAD session at a time
 VIEWS_CORNERS := SS TT FF
@@ -83,10 +90,11 @@ check-views:
 	  | grep "^check_views:"
 	python3 flow/check_views.py $(VIEWS_DIR) 2>&1 | tee -a $(VIEWS_LOGS)/check_views.log
 
-# The model comparison must fail when the SS and FF models trade places
+# The model comparison must fail when the SS and FF models trade places, and
+# the abstract check on an OBS rectangle in the keep-out
 VIEWS_BAD ?= build/views_bad
 check-views-bad-input:
-	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/keep_out $(VIEWS_LOGS)
 	@for file in $(abspath $(VIEWS_DIR))/*.sdc; do ln -s $$file $(VIEWS_BAD)/; done
 	@ln -s $(abspath $(VIEWS_DIR))/fulmar_rzf_SS.lib $(VIEWS_BAD)/fulmar_rzf_FF.lib
 	@ln -s $(abspath $(VIEWS_DIR))/fulmar_rzf_TT.lib $(VIEWS_BAD)/fulmar_rzf_TT.lib
@@ -94,3 +102,23 @@ check-views-bad-input:
 	@if python3 flow/check_views.py $(VIEWS_BAD); then \
 	  echo "check-views-bad-input: the check passed swapped corners"; exit 1; fi
 	@echo "check-views-bad-input: the check failed on swapped corners, as it must"
+	@for file in $(abspath $(VIEWS_DIR))/*.lib $(abspath $(VIEWS_DIR))/*.sdc; do ln -s $$file $(VIEWS_BAD)/keep_out/; done
+	@awk -v keep=$(KEEP_OUT_UM) '{ print } /^ *SIZE / { width = $$2; height = $$4 } \
+	  /^ *OBS *$$/ { x = width - keep / 2; y = height - keep / 2; \
+	    printf "    LAYER M4 ;\n     RECT  %.3f %.3f %.3f %.3f ;\n", x - 0.5, y - 0.5, x + 0.5, y + 0.5 }' \
+	  $(VIEWS_DIR)/fulmar_rzf.lef > $(VIEWS_BAD)/keep_out/fulmar_rzf.lef
+	@if VIEWS_DIR=$(VIEWS_BAD)/keep_out $(VIEWS_OPENROAD) flow/check_views.tcl > $(VIEWS_LOGS)/check_views_keep_out.log 2>&1; then \
+	  echo "check-views-bad-input: the check passed an obstruction in the keep-out"; exit 1; fi
+	@grep "^check_views: FAIL" $(VIEWS_LOGS)/check_views_keep_out.log
+	@grep -q "^check_views: FAIL  obstruction shapes inside the north-east keep-out on M4: 1" $(VIEWS_LOGS)/check_views_keep_out.log || \
+	  { echo "check-views-bad-input: the check failed on the added obstruction, but not on the keep-out"; exit 1; }
+	@echo "check-views-bad-input: the check failed on an obstruction in the keep-out, as it must"
+
+# Place the abstract and a stand-in macro for the keep-out in a small chip,
+# and report what the macro placer and check_placement say
+PLACEMENT_WORK ?= build/abstract_placement
+abstract-placement:
+	@mkdir -p $(PLACEMENT_WORK) $(VIEWS_LOGS)
+	PLACEMENT_LEF=$(VIEWS_DIR)/fulmar_rzf.lef PLACEMENT_WORK=$(PLACEMENT_WORK) \
+	  $(VIEWS_OPENROAD) flow/abstract_placement.tcl 2>&1 | tee $(VIEWS_LOGS)/abstract_placement.log \
+	  | grep -E "^abstract_placement:|^\[(ERROR|WARNING) (MPL|DPL)|^ u_"

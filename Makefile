@@ -128,7 +128,7 @@ $(BUILD)/7_stitch.odb: $(BUILD)/7_stitch.sha
 stitch: $(BUILD)/7_stitch.odb
 
 # Clock trees, with timing repaired against them
-$(BUILD)/8_cts.sha: $(BUILD)/7_stitch.odb flow/cts.tcl $(LATE_SETTINGS) FORCE
+$(BUILD)/8_cts.sha: $(BUILD)/7_stitch.odb flow/cts.tcl flow/clock_trim.tcl flow/scan_order.tcl $(LATE_SETTINGS) FORCE
 	$(digest)
 
 $(BUILD)/8_cts.odb: $(BUILD)/8_cts.sha
@@ -200,7 +200,7 @@ signoff: $(BUILD)/final.gds
 .PHONY: signoff-views signoff-own-checks
 signoff-views: $(if $(wildcard flow/views.mk),views)
 
-OWN_CHECKS := check-final clock-report check-exceptions check-views cells scan-shift four-state
+OWN_CHECKS := check-final clock-report buffer-report check-exceptions check-views cells scan-shift four-state
 signoff-own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -312,22 +312,29 @@ check-chain-bad-input:
 	@echo "check-chain-bad-input: the check failed on the cut chain, as it must"
 
 # Clock trees of CLOCK_DB, each mode at each corner in a session of its own,
-# four at a time on one thread each. The SPEF files belong to final.odb only:
-# the corner's own file, else the shared final.spef.
+# CLOCK_JOBS at a time on one thread each. The SPEF files belong to final.odb
+# only: the corner's own file, else the shared final.spef. The clock network's
+# power comes from the sign-off's power table at TT, which belongs to the
+# final netlist only.
 CLOCK_DB ?= $(BUILD)/final.odb
-CLOCK_RUNS ?= func:slow func:fast shift:slow shift:fast
+CLOCK_RUNS ?= func:slow func:typ func:fast shift:slow shift:fast
+CLOCK_JOBS ?= 4
 CLOCK_SKEW_MAX ?=
 CLOCK_EXTRA_SDC ?=
 CLOCK_REPORT ?= $(BUILD)/reports/clocks
+CLOCK_WORK ?= build/clockcheck
+CLOCK_POWER_TSV ?= build/signoff/fulmar_rzf/power/instances.tsv
 CLOCK_TAG ?= clock
 clock-report:
-	@mkdir -p build/clockcheck $(LOGS) $(dir $(CLOCK_REPORT))
-	@echo "clock-report: $(CLOCK_DB), runs $(CLOCK_RUNS), started $$(date +%T)"
+	@mkdir -p $(CLOCK_WORK) $(LOGS) $(dir $(CLOCK_REPORT))
+	@echo "clock-report: $(CLOCK_DB), runs $(CLOCK_RUNS), $(CLOCK_JOBS) at a time, started $$(date +%T)"
 	@pids=""; results=""; \
 	for run in $(CLOCK_RUNS); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(CLOCK_JOBS) ]; do sleep 2; done; \
 	  mode=$${run%:*}; corner=$${run#*:}; \
-	  result=build/clockcheck/$(CLOCK_TAG)_$${mode}_$$corner.json; log=$(LOGS)/$(CLOCK_TAG)_$${mode}_$$corner.log; \
+	  result=$(CLOCK_WORK)/$(CLOCK_TAG)_$${mode}_$$corner.json; log=$(LOGS)/$(CLOCK_TAG)_$${mode}_$$corner.log; \
 	  results="$$results $$mode:$$corner:$$result:$$log"; \
+	  echo "clock-report: $$mode $$corner started $$(date +%T), log $$log"; \
 	  spef=""; if [ "$(CLOCK_DB)" = "$(BUILD)/final.odb" ]; then \
 	    for file in $(BUILD)/final_$$corner.spef $(BUILD)/final.spef; do if [ -f $$file ]; then spef=$$file; break; fi; done; \
 	  fi; \
@@ -338,27 +345,58 @@ clock-report:
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h "clock_report: FAIL" $(foreach run,$(CLOCK_RUNS),$(LOGS)/$(CLOCK_TAG)_$(subst :,_,$(run)).log) || true; \
-	python3 flow/clock_report.py --database $(CLOCK_DB) --skew-max "$(CLOCK_SKEW_MAX)" \
+	python3 flow/clock_report.py --database $(CLOCK_DB) --skew-max "$(CLOCK_SKEW_MAX)" --power-tsv "$(CLOCK_POWER_TSV)" \
 	  --text $(CLOCK_REPORT).txt --json $(CLOCK_REPORT).json $$results || status=1; \
 	echo "clock-report: finished $$(date +%T), exit $$status"; exit $$status
 
 # The clock report must fail on the placed database, which has no tree, and
-# on a tree with a clock slew limit that it can't meet
+# on a tree with a clock slew limit that it can't meet. Neither database is
+# in the power table, so clock power is left out of both.
 CLOCK_TREE_DB ?= $(BUILD)/8_cts.odb
 clock-report-bad-input:
-	@mkdir -p build/clockcheck
-	@if $(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/6_place.odb CLOCK_TAG=bad_tree \
-	  CLOCK_REPORT=build/clockcheck/clocks_no_tree; then \
+	@mkdir -p $(CLOCK_WORK)
+	@if $(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/6_place.odb CLOCK_TAG=bad_tree CLOCK_POWER_TSV= \
+	  CLOCK_REPORT=$(CLOCK_WORK)/clocks_no_tree; then \
 	  echo "clock-report-bad-input: the report passed a database without a clock tree"; exit 1; fi
 	@grep -q "has no tree" $(LOGS)/bad_tree_func_slow.log || \
 	  { echo "clock-report-bad-input: the report failed, but not for the missing tree"; exit 1; }
-	@echo 'set_max_transition -clock_path 20 [all_clocks]' > build/clockcheck/tight_clock_slew.sdc
+	@echo 'set_max_transition -clock_path 20 [all_clocks]' > $(CLOCK_WORK)/tight_clock_slew.sdc
 	@if $(MAKE) --no-print-directory clock-report CLOCK_DB=$(CLOCK_TREE_DB) CLOCK_RUNS=func:slow CLOCK_TAG=bad_slew \
-	  CLOCK_EXTRA_SDC=build/clockcheck/tight_clock_slew.sdc CLOCK_REPORT=build/clockcheck/clocks_tight_slew; then \
+	  CLOCK_POWER_TSV= CLOCK_EXTRA_SDC=$(CLOCK_WORK)/tight_clock_slew.sdc CLOCK_REPORT=$(CLOCK_WORK)/clocks_tight_slew; then \
 	  echo "clock-report-bad-input: the report passed clock slews over a 20 ps limit"; exit 1; fi
-	@grep -q "over the max transition" build/clockcheck/clocks_tight_slew.txt || \
+	@grep -q "over the max transition" $(CLOCK_WORK)/clocks_tight_slew.txt || \
 	  { echo "clock-report-bad-input: the report failed, but not on clock slew"; exit 1; }
 	@echo "clock-report-bad-input: the report failed without a tree and on clock slew, as it must"
+
+# Delay and hold buffers of the final netlist by origin, with their power at
+# TT from the sign-off's power table. BUFFER_MAX, when given, bounds their
+# count. The stage databases tell which stage added each hold<N> buffer.
+BUFFER_NETLIST ?= $(BUILD)/final.v
+BUFFER_POWER_TSV ?= build/signoff/fulmar_rzf/power/instances.tsv
+BUFFER_SUMMARY ?= build/signoff/fulmar_rzf/report.json
+BUFFER_STAGES ?= cts=$(BUILD)/8_cts.odb global_route=$(BUILD)/9_global_route.odb
+BUFFER_MAX ?=
+BUFFER_REPORT ?= $(BUILD)/reports/buffers
+BUFFER_WORK ?= build/buffercheck
+.PHONY: buffer-report buffer-report-bad-input
+buffer-report:
+	@mkdir -p $(LOGS) $(dir $(BUFFER_REPORT))
+	BUFFER_STAGES="$(BUFFER_STAGES)" BUFFER_STAGE_NAMES=$(BUFFER_REPORT)_stages.tsv \
+	  openroad -no_init -no_splash -threads 1 -exit flow/buffer_report.tcl 2>&1 | tee $(LOGS)/buffer_report.log
+	python3 flow/buffer_report.py --netlist $(BUFFER_NETLIST) --power-tsv $(BUFFER_POWER_TSV) \
+	  --summary $(BUFFER_SUMMARY) --stages $(BUFFER_REPORT)_stages.tsv --max "$(BUFFER_MAX)" \
+	  --text $(BUFFER_REPORT).txt --json $(BUFFER_REPORT).json 2>&1 | tee -a $(LOGS)/buffer_report.log
+
+# The buffer report must fail on a power table cut short
+buffer-report-bad-input:
+	@mkdir -p $(BUFFER_WORK)
+	head -n 100000 $(BUFFER_POWER_TSV) > $(BUFFER_WORK)/truncated_instances.tsv
+	@if $(MAKE) --no-print-directory buffer-report BUFFER_POWER_TSV=$(BUFFER_WORK)/truncated_instances.tsv \
+	  BUFFER_REPORT=$(BUFFER_WORK)/buffers_truncated; then \
+	  echo "buffer-report-bad-input: the report passed a truncated power table"; exit 1; fi
+	@grep -q "have no power row" $(BUFFER_WORK)/buffers_truncated.txt || \
+	  { echo "buffer-report-bad-input: the report failed, but not on the missing power rows"; exit 1; }
+	@echo "buffer-report-bad-input: the report failed on a truncated power table, as it must"
 
 # Own netlist checks
 

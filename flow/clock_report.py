@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import pathlib
 import re
 import sys
@@ -61,12 +62,113 @@ def skew_bar(given):
     return None, f"no skew limit in {LIMITS} or {SPECIFICATION}{where}"
 
 
+def shown(value, digits=1):
+    """A figure for a table column, or '-' for none."""
+    return "-" if value is None else f"{value:.{digits}f}"
+
+
+def read_power(path):
+    """Total power in W of each instance of a power table, by name, with its cell."""
+    rows = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or "total_w" not in header:
+            raise ValueError(f"{path}: header {header} has no instance, cell and total_w columns")
+        column = header.index("total_w")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise ValueError(f"{path} line {number}: {len(fields)} fields, not {len(header)}")
+            if fields[0] in rows:
+                raise ValueError(f"{path} line {number}: {fields[0]} appears twice")
+            try:
+                power = float(fields[column])
+            except ValueError:
+                raise ValueError(f"{path} line {number}: total_w {fields[column]!r} is not a number")
+            if not math.isfinite(power):
+                raise ValueError(f"{path} line {number}: total_w {fields[column]}")
+            rows[fields[0]] = (fields[1], power)
+    if not rows:
+        raise ValueError(f"{path} has no rows")
+    return rows
+
+
+def clock_power(runs, table_path):
+    """Lines on the clock network's share of the power, and failures."""
+    lines = ["Clock network power"]
+    if not table_path:
+        return lines + ["  not measured: no power table given (CLOCK_POWER_TSV is empty)", ""], [], None
+    network = {}
+    for run in runs:
+        for name, cell in run["network"]:
+            network[name.replace("\\", "")] = cell
+    if not network:
+        return lines + ["  not measured: no run walked a clock tree", ""], \
+            [f"clock power: no clock network to look up in {table_path}"], None
+    try:
+        rows = read_power(table_path)
+    except OSError as error:
+        message = f"{table_path} can't be read ({error.strerror})"
+        return lines + [f"  not measured: {message}", ""], [f"clock power: {message}"], None
+    except ValueError as error:
+        return lines + [f"  not measured: {error}", ""], [f"clock power: {error}"], None
+
+    # Look up every repeater and clock gate of the trees
+    failures = []
+    missing = sorted(name for name in network if name not in rows)
+    if missing:
+        failures.append(f"clock power: {len(missing)} clock network instances have no row in {table_path} "
+                        f"({', '.join(missing[:3])})")
+    changed = sorted(name for name in network if name in rows and rows[name][0] != network[name])
+    if changed:
+        failures.append(f"clock power: {len(changed)} clock network instances have another cell in {table_path} "
+                        f"({', '.join(f'{name} {network[name]} / {rows[name][0]}' for name in changed[:3])})")
+    if failures:
+        return lines + [f"  not measured: {table_path} does not cover the clock network", ""], failures, None
+    total = sum(power for _, power in rows.values()) * 1e3
+    cells = {}
+    for name, cell in network.items():
+        kind = "clock gates" if cell.startswith("ICG") else "buffers and inverters"
+        count, power = cells.get(kind, (0, 0.0))
+        cells[kind] = (count + 1, power + rows[name][1] * 1e3)
+    clock = sum(power for _, power in cells.values())
+    lines.append(f"  Power table {table_path}, {len(rows)} instances, {total:.3f} mW in all.")
+    for kind, (count, power) in sorted(cells.items()):
+        lines.append(f"  {kind:<22} {count:>6} {power:>9.3f} mW")
+    lines.append(f"  {'clock network':<22} {len(network):>6} {clock:>9.3f} mW, {100 * clock / total:.1f}% of the table's sum")
+
+    # Print the sign-off's split beside it, where there is one
+    summary_path = pathlib.Path(table_path).parent.parent / "report.json"
+    signoff = None
+    if summary_path.exists():
+        try:
+            figures = json.loads(summary_path.read_text())["figures"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            failures.append(f"clock power: {summary_path} not understood ({error!r})")
+            figures = {}
+        if "clock_power_mw" in figures and "power_mw" in figures:
+            signoff = {"clock_power_mw": figures["clock_power_mw"], "power_mw": figures["power_mw"]}
+            lines.append(f"  {summary_path}: clock_power_mw {figures['clock_power_mw']:.3f} mW of power_mw "
+                         f"{figures['power_mw']:.3f} mW ({100 * figures['clock_power_mw'] / figures['power_mw']:.1f}%)")
+            lines.append(f"  The clock network is {100 * clock / figures['power_mw']:.1f}% of power_mw.")
+        elif figures:
+            lines.append(f"  {summary_path} gives no clock_power_mw and power_mw")
+    else:
+        lines.append(f"  no {summary_path}, so no sign-off figure to set beside it")
+    lines.append("")
+    result = {"table": str(table_path), "instances": len(network), "clock_mw": clock, "total_mw": total,
+              "by_kind": {kind: {"count": count, "mw": power} for kind, (count, power) in cells.items()},
+              "signoff": signoff}
+    return lines, failures, result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", required=True)
     parser.add_argument("--skew-max", default="")
     parser.add_argument("--text", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--power-tsv", default="")
     parser.add_argument("results", nargs="+", help="mode:corner:result:log")
     arguments = parser.parse_args()
 
@@ -156,6 +258,56 @@ def main():
                 lines.append(f"  {pin:<40}" + "".join(values))
             lines.append("")
 
+        lines.append("Clock gate groups")
+        lines += [
+            "A group holds the sinks whose nearest clock gate above them is the one named, and 'ungated'",
+            "the sinks with none. Levels count the buffers and inverters: above, from the clock pin to",
+            "the gate (root buffer included); below, from the gate to its deepest sink, or from the",
+            "clock pin for the ungated sinks. 'gate' is the arrival at the gate's CLK pin. Latency as",
+            "in the first table, times in ps.",
+            "",
+        ]
+        header = (f"  {'mode':<6} {'clock':<9} {'group':<36} {'above':>5} {'below':>5} {'sinks':>6} {'corner':<6} "
+                  f"{'gate':>7} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7}")
+        lines += [header, "  " + "-" * (len(header) - 2)]
+        order = {"slow": 0, "typ": 1, "fast": 2}
+        rows = []
+        for run in runs:
+            for group in run["gate_groups"]:
+                name = "ungated" if group["gate"] is None else \
+                    "through other cells" if group["gate"] == "?" else group["gate"]
+                rows.append(((run["mode"], group["clock"] or "", group["gate"] is not None, name,
+                              order.get(run["corner"], 3)), run, group, name))
+        for _, run, group, name in sorted(rows, key=lambda row: row[0]):
+            lines.append(
+                f"  {run['mode']:<6} {group['clock'] or '-':<9} {name:<36} {shown(group['levels_above'], 0):>5} "
+                f"{shown(group['levels_below'], 0):>5} {group['sinks']:>6} {run['corner']:<6} "
+                f"{shown(group['gate_arrival']):>7} {shown(group['latency_min']):>7} "
+                f"{shown(group['latency_mean']):>7} {shown(group['latency_max']):>7} {shown(group['skew']):>7}")
+        lines.append("")
+
+        lines.append("Port registers")
+        lines += [
+            "Registers at the far end of a clocked path from an input or to an output pin, reset pins",
+            "left out. Their latency against the mean latency of all the clock's sinks, in ps.",
+            "",
+        ]
+        header = (f"  {'mode':<6} {'corner':<6} {'clock':<9} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} "
+                  f"{'skew':>7} {'clock mean':>10} {'min-mean':>9} {'max-mean':>9}")
+        lines += [header, "  " + "-" * (len(header) - 2)]
+        for run in runs:
+            for clock, data in sorted(run["clocks"].items()):
+                ports = [port["latency"] for port in data["port_registers"]]
+                if not ports:
+                    lines.append(f"  {run['mode']:<6} {run['corner']:<6} {clock:<9} {0:>6}")
+                    continue
+                low, high, mean = min(ports), max(ports), sum(ports) / len(ports)
+                lines.append(
+                    f"  {run['mode']:<6} {run['corner']:<6} {clock:<9} {len(ports):>6} {low:>7.1f} {mean:>7.1f} "
+                    f"{high:>7.1f} {high - low:>7.1f} {data['latency_mean']:>10.1f} "
+                    f"{low - data['latency_mean']:>+9.1f} {high - data['latency_mean']:>+9.1f}")
+        lines.append("")
+
         lines.append("Clock slew")
         for run in runs:
             if not run["slew_limited"]:
@@ -172,6 +324,10 @@ def main():
                              + f", {data['slew_over_count']} over, worst first: {', '.join(data['slew_over'][:3])}")
         lines.append("")
 
+    power_lines, power_failures, power = clock_power(runs, arguments.power_tsv)
+    lines += power_lines
+    failures += power_failures
+
     lines.append(f"Skew bar: {bar_source}" + ("" if bar is not None else ", so global skew is reported only"))
     lines.append("")
     if failures:
@@ -184,7 +340,7 @@ def main():
     pathlib.Path(arguments.text).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(arguments.text).write_text(text)
     summary = {"database": arguments.database, "skew_bar_ps": bar, "skew_bar_source": bar_source,
-               "runs": runs, "failures": failures}
+               "runs": runs, "clock_power": power, "failures": failures}
     pathlib.Path(arguments.json).write_text(json.dumps(summary, indent=1) + "\n")
     print(text, end="")
     return 1 if failures else 0

@@ -16,7 +16,7 @@ proc note {message} { puts "clock_report: $message" }
 
 file delete $result
 if {![file readable $database]} { stop "$database can't be read" }
-if {$corner ni {slow fast}} { stop "corner '$corner' is neither slow nor fast" }
+if {$corner ni {slow typ fast}} { stop "corner '$corner' is not slow, typ or fast" }
 if {![file readable constraints/$mode.sdc]} { stop "no constraints for mode '$mode'" }
 read_db $database
 note "$database, mode $mode, corner $corner"
@@ -24,7 +24,7 @@ note "$database, mode $mode, corner $corner"
 # Define this corner alone. With both corners loaded, OpenSTA mixes the
 # latencies of the two.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typ TT fast FF} $corner]
 define_corners $corner
 foreach vt $::env(REPAIR_VT) {
   foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${tag}_nldm_*.lib*]] {
@@ -90,19 +90,25 @@ foreach clock $clocks {
 proc repeater {inst} { regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName] }
 proc clock_gate {inst} { string match ICG* [[$inst getMaster] getName] }
 
-# Walk each tree from its port through buffers, inverters and clock gates
+# Walk each tree from its port through buffers, inverters and clock gates.
+# Each net carries the nearest clock gate above it, the buffer levels below
+# that gate and the buffer levels below the port.
 set block [ord::get_db_block]
+set gate_info [dict create]
+set sink_group [dict create]
+set network {}
 foreach clock $clocks {
   set port [$block findBTerm $clock]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} { stop "no net on the $clock port" }
-  set queue [list [$port getNet]]
+  set queue [list [list [$port getNet] "" 0 0]]
   set seen {}
   set names {}
   set repeaters 0
   set gates 0
   set widest {0 ""}
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue item]
+    lassign $item net gate below depth
     if {[dict exists $seen $net]} continue
     dict set seen $net 1
     lappend names [$net getName]
@@ -113,13 +119,18 @@ foreach clock $clocks {
       set inst [$iterm getInst]
       if {[repeater $inst]} {
         incr repeaters
+        set next [list $gate [expr {$below + 1}] [expr {$depth + 1}]]
       } elseif {[clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
         incr gates
+        dict set gate_info [$inst getName] [dict create clock $clock parent $gate levels_above $depth]
+        set next [list [$inst getName] 0 $depth]
       } else {
+        dict set sink_group $iterm [list $gate $below $depth]
         continue
       }
+      lappend network [list [$inst getName] [[$inst getMaster] getName]]
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] {*}$next] }
       }
     }
     if {$loads > [lindex $widest 0]} { set widest [list $loads [$net getName]] }
@@ -187,7 +198,9 @@ foreach pin [sta::all_registers -clock_pins] {
     dict lappend no_rise $reaching [get_full_name $pin]
     continue
   }
-  dict lappend latencies $reaching [list [get_full_name $pin] $kind $arrival]
+  set iterm [sta::sta_to_db_pin $pin]
+  set place [expr {[dict exists $sink_group $iterm] ? [dict get $sink_group $iterm] : {? 0 0}}]
+  dict lappend latencies $reaching [list [get_full_name $pin] $kind $arrival {*}$place [get_full_name [$pin instance]]]
 }
 if {[llength $unclocked]} {
   stop "[llength $unclocked] register clock pins not reached by exactly one clock: [lrange $unclocked 0 4]"
@@ -328,6 +341,120 @@ foreach clock $clocks {
     slew_over_count [llength $over] slew_over [lrange $over 0 49]]
 }
 
+# Group the sinks by the nearest clock gate above them. A sink whose clock
+# passes a cell that is neither a repeater nor a clock gate goes in a group
+# of its own, '?'.
+set gate_pins [dict create]
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == CLK"] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  dict set gate_pins [$inst getName] [list $pin [[$inst getMaster] getName]]
+}
+note "[dict size $gate_pins] clock gates (ICG* cells) in the netlist"
+set members [dict create]
+foreach clock $clocks {
+  foreach sink [dict get $latencies $clock] {
+    lassign $sink name kind arrival gate below depth
+    dict lappend members [list $clock $gate] [list $arrival $below $depth]
+  }
+}
+set groups {}
+foreach clock $clocks {
+  set keys [list [list $clock ""]]
+  dict for {gate info} $gate_info {
+    if {[dict get $info clock] eq $clock} { lappend keys [list $clock $gate] }
+  }
+  if {[dict exists $members [list $clock ?]]} { lappend keys [list $clock ?] }
+  foreach key [lsort -index 1 $keys] {
+    set gate [lindex $key 1]
+    set label [expr {$gate eq "" ? "ungated" : $gate eq "?" ? "through other cells" : [string map {\\ {}} $gate]}]
+    set group [dict create clock $clock gate [string map {\\ {}} $gate] sinks 0]
+    if {$gate ni {"" ?}} {
+      if {![dict exists $gate_pins $gate]} { stop "clock gate $gate of the $clock tree has no CLK pin in the timing graph" }
+      lassign [dict get $gate_pins $gate] pin cell
+      dict set group cell $cell
+      dict set group parent [string map {\\ {}} [dict get $gate_info $gate parent]]
+      dict set group levels_above [dict get $gate_info $gate levels_above]
+      dict set group gate_arrival [get_property $pin arrival_max_rise]
+    }
+    if {[dict exists $members $key]} {
+      set entries [dict get $members $key]
+      set times [lmap entry $entries {lindex $entry 0}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set column [expr {$gate eq "" ? 2 : 1}]
+      dict set group sinks [llength $times]
+      dict set group latency_min $low
+      dict set group latency_mean $mean
+      dict set group latency_max $high
+      dict set group skew [expr {$high - $low}]
+      dict set group levels_below [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry $column}]]
+    }
+    lappend groups $group
+    if {[dict get $group sinks]} {
+      note [format "%s %s: %d sinks, latency %.1f / %.1f / %.1f ps, skew %.1f ps" $clock $label \
+        [dict get $group sinks] [dict get $group latency_min] [dict get $group latency_mean] \
+        [dict get $group latency_max] [dict get $group skew]]
+    } else {
+      note "$clock $label: no sink of its own"
+    }
+  }
+}
+dict for {gate data} $gate_pins {
+  if {![dict exists $gate_info $gate]} {
+    set label [string map {\\ {}} $gate]
+    lappend groups [dict create clock "" gate $label cell [lindex $data 1] sinks 0]
+    note "clock gate $label is on no clock tree walked from a clock port"
+  }
+}
+
+# Port registers: the registers at the far end of every clocked path from an
+# input or to an output. Reset pins have no clock, so they are left out.
+set registers [dict create]
+foreach clock $clocks {
+  foreach sink [dict get $latencies $clock] {
+    dict set registers [lindex $sink 6] [list $clock [lindex $sink 2]]
+  }
+}
+set inputs [lmap port [all_inputs] { if {[get_name $port] in $clocks} continue; set port }]
+set port_registers [dict create]
+set path_count 0
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -unique_paths_to_endpoint] {
+  incr path_count
+  if {[get_property $path startpoint_clock] in {NULL ""}} continue
+  set name [get_full_name [[get_property $path endpoint] instance]]
+  if {[dict exists $registers $name]} { dict lappend port_registers $name input }
+}
+set path_limit 100
+set per_output [dict create]
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                -endpoint_path_count $path_limit -unique_paths_to_endpoint] {
+  incr path_count
+  set output [get_full_name [get_property $path endpoint]]
+  dict incr per_output $output
+  if {[dict get $per_output $output] >= $path_limit} { stop "$output ends $path_limit or more paths, so its port registers are not all found" }
+  if {[get_property $path endpoint_clock] in {NULL ""}} continue
+  set name [get_full_name [[get_property $path startpoint] instance]]
+  if {[dict exists $registers $name]} { dict lappend port_registers $name output }
+}
+note "[dict size $port_registers] port registers at the ends of $path_count port paths"
+foreach clock $clocks {
+  set ports {}
+  dict for {name sides} $port_registers {
+    lassign [dict get $registers $name] reaching arrival
+    if {$reaching eq $clock} { lappend ports [list $name [lsort -unique $sides] $arrival] }
+  }
+  dict set summary $clock port_registers [lsort -index 0 $ports]
+  if {[llength $ports]} {
+    set times [lmap port $ports {lindex $port 2}]
+    set mean [dict get $summary $clock latency_mean]
+    note [format "%s: %d port registers, latency %.1f to %.1f ps, %+.1f to %+.1f ps from the mean of %.1f ps" $clock \
+      [llength $ports] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}] $mean]
+  }
+}
+
 # Result for the summary
 proc json_string {text} { return "\"[string map {\\ \\\\ \" \\\" \n \\n} $text]\"" }
 proc json_number {value} {
@@ -335,6 +462,15 @@ proc json_number {value} {
     stop "'$value' is not a finite number"
   }
   format %.3f $value
+}
+proc json_field {data key kind} {
+  if {![dict exists $data $key] || [dict get $data $key] eq ""} { return "\"$key\": null" }
+  set value [dict get $data $key]
+  switch $kind {
+    string { return "\"$key\": [json_string $value]" }
+    integer { return "\"$key\": $value" }
+    number { return "\"$key\": [json_number $value]" }
+  }
 }
 set out [open $result.tmp w]
 puts $out "{"
@@ -365,10 +501,22 @@ dict for {clock data} $summary {
   lappend fields "\"slew_limit\": {[join [lmap {edge value} [dict get $data slew_limit] {format "\"%s\": %s" $edge [json_number $value]}] ", "]}"
   lappend fields "\"slew_over\": \[[join [lmap item [dict get $data slew_over] {json_string $item}] ", "]\]"
   lappend fields "\"srams\": \[[join [lmap sram [dict get $data srams] {format "{\"pin\": %s, \"latency\": %s}" [json_string [lindex $sram 0]] [json_number [lindex $sram 2]]}] ", "]\]"
+  lappend fields "\"port_registers\": \[[join [lmap port [dict get $data port_registers] {format "{\"name\": %s, \"paths\": %s, \"latency\": %s}" [json_string [lindex $port 0]] [json_string [join [lindex $port 1] +]] [json_number [lindex $port 2]]}] ", "]\]"
   lappend entries "    [json_string $clock]: {[join $fields ", "]}"
 }
 puts $out [join $entries ",\n"]
-puts $out "  }"
+puts $out "  },"
+set entries {}
+foreach group $groups {
+  set fields {}
+  foreach {key kind} {clock string gate string cell string parent string levels_above integer levels_below integer
+                      gate_arrival number sinks integer latency_min number latency_mean number latency_max number skew number} {
+    lappend fields [json_field $group $key $kind]
+  }
+  lappend entries "    {[join $fields ", "]}"
+}
+puts $out "  \"gate_groups\": \[\n[join $entries ",\n"]\n  \],"
+puts $out "  \"network\": \[[join [lmap item $network {format "\[%s, %s\]" [json_string [lindex $item 0]] [json_string [lindex $item 1]]}] ", "]\]"
 puts $out "}"
 close $out
 file rename -force $result.tmp $result

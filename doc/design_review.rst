@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each fault below has a failing case, and
 the specification carries its fix. The last column names the test or run that
-covers it. R1 to R9 come from the first review of the plan and S1 and S2 from
-the second.
+covers it. R1 to R9 come from the first review of the plan, S1 and S2 from
+the second, and V1 to V5 from the review of the plan for release 1.1 (scan
+order after the clock trees, shorter clock trees, hold delay off the
+wout_ready net, abstract keep-out).
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +107,58 @@ the second.
        at a clocked edge.
      - bench runs freeze (job started with ready low) and start_stalls (a
        low ready at each offset from -6 to +4 cycles around beat 511)
+   * - V1
+     - The gated trees shrink to a mean near 330 ps at SS and the seven delay
+       buffers (166 ps at SS) on the ungated trunk go. The port registers then
+       arrive about 90 ps before the mean, against the sign-off's 50.9 ps bar.
+     - serious
+     - The gated and ungated trees are shortened together by one change that
+       applies to both (SLVT clock cells), and the tree builder balances the
+       ungated trunk against the gated groups as before. No delay chain is
+       removed by hand from the ungated trunk.
+     - sign-off clocks check at SS, TT and FF; make clock-report (port
+       registers against the mean at SS, TT and FF)
+   * - V2
+     - The clock goals mixed two measures. 395 to 493 ps and 97 ps are the
+       clock report's late-derated sink arrivals (mean 428.6 ps), while the
+       sign-off reads 400.3 ps and 91.6 ps, so a tree at 325 ps by one reading
+       is about 348 ps by the other. The clock report had no typical corner.
+     - moderate
+     - The goals are the sign-off's mean arrival and skew at SS. The clock
+       report gains the typical corner.
+     - make signoff RECORD=1 of release 1.1 against signoff_b; make
+       clock-report at SS, TT and FF
+   * - V3
+     - write_abstract_lef gives the block the die's full rectangle and the
+       kit's technology LEF has no OVERLAP layer, so a monitor in the corner
+       overlaps the block instance in any placement check. Removing the
+       obstructions from the database lets the block's own router into the
+       corner.
+     - moderate
+     - The obstructions stay in the database and are left out of the written
+       abstract only. A placement run with a 15 x 15 um stand-in records what
+       the placer reports, and the integration guide says what the chip must
+       do.
+     - make check-views and check-views-bad-input; make abstract-placement
+       (run abstract_keepout)
+   * - V4
+     - The global route's RC scale and 20 ps hold margin were fitted to
+       route_b's clock wiring. A tree with fewer levels changes the layer mix,
+       and a hold miss on extracted wires has no repair, since the ECO only
+       swaps cells.
+     - serious
+     - The correlation is rerun on the first routed 1.1 database, and the
+       scale and margins are refitted before the run that counts.
+     - make correlation on the first routed 1.1 database (runs/correlation.rst)
+   * - V5
+     - wout_ready was judged against the nominal 470 ps, but the sign-off path
+       leaves 417.8 ps inside the block at SS, because the skid buffer's
+       registers are clocked 36 ps ahead of the reference arrival and their
+       setup time is 24 ps. A check at 470 ps passes a path that misses setup
+       by about 20 ps. The plan also counted ten hold buffers where the path
+       shows seven.
+     - serious
+     - The check takes the budget from the required time of the path itself,
+       and the plan's figures were corrected.
+     - make check-exceptions and check-exceptions-bad-input (case
+       ready_input_delay)

@@ -4,6 +4,8 @@ read_db build/flow/7_stitch.odb
 set ::flow_corners {slow typ fast}
 source flow/tech.tcl
 source flow/hold.tcl
+source flow/clock_trim.tcl
+source flow/scan_order.tcl
 read_sdc constraints/flow.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -33,38 +35,39 @@ proc buffer_clock_port {port master_name} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $tree
 }
-buffer_clock_port core_clk BUFx24_ASAP7_75t_L
-buffer_clock_port cfg_clk BUFx12_ASAP7_75t_L
+buffer_clock_port core_clk BUFx24_ASAP7_75t_SL
+buffer_clock_port cfg_clk BUFx12_ASAP7_75t_SL
 global_connect
 detailed_placement
 
 # Size the clock gates up before the trees are built, so that the tree
 # builder balances against their real delay. An ICGx1 gives the SRAM clock
 # pins (227 ps limit) about 235 ps of slew at SS, and the lane and tree gates
-# drive long nets to their trees' first buffers.
-set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+# drive long nets to their trees' first buffers. The whole clock network is
+# SLVT, which takes about 60 ps off the insertion at SS.
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
 set sized 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
   $inst swapMaster $gate_master
   incr sized
 }
-puts "cts: $sized clock gates sized to ICGx5"
+puts "cts: $sized clock gates sized to ICGx5 SLVT"
 detailed_placement
 
 # Build the trees. The SRAMs' clock pins hang on the register tree behind
 # their own clock gates, which are sinks like any flop. Wire RC is that of M5,
 # where the tree's trunks are routed.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 20 \
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 20 \
   -sink_clustering_max_diameter 20 -balance_levels -repair_clock_nets -dont_use_dummy_load
 global_connect
 
 # Give every sink that hangs on a trunk net a buffer of its own. The tree
 # builder can leave a register on a trunk between leaf buffers, and one such
 # synchronizer saw 67 ps of clock slew at TT behind 34 fF of trunk wire.
-set clock_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set clock_buffer_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set trunk_sinks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
@@ -104,21 +107,146 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 file mkdir build/flow/reports
+report_corner_slack "cts: tree built"
+
+# Clock each SRAM earlier by taking delay buffers out from above its gate.
+# The tree builder balances an SRAM gate like a register, so the macro was
+# clocked a gate delay after its registers and its inputs needed about 50 ps
+# of hold delay each. Its input setup and output hold have hundreds of ps to
+# spare.
+set sram_hold_target 30.0
+set sram_output_hold_floor 60.0
+set sram_setup_floor 150.0
+set groups {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { dict lappend groups [[$gate findITerm CLK] getNet] [$iterm getInst] }
+  }
+}
+dict for {net srams} $groups {
+  set sram_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set macro_loads 0
+    foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} { incr macro_loads }
+    }
+    if {!$macro_loads} { set sram_only 0 }
+  }
+  set buffers [expr {$sram_only ? [private_delay_buffers $net] : {}}]
+  set count 0
+  set gains {slow 0.0 typ 0.0 fast 0.0}
+  while {$count < [llength $buffers]} {
+    set short 0
+    set next {}
+    set fits 1
+    foreach corner $::flow_corners {
+      dict set next $corner [expr {[dict get $gains $corner] + [clock_cell_delay [lindex $buffers $count] $corner]}]
+      foreach sram $srams {
+        if {[dict get $gains $corner] < $sram_hold_target - [instance_slack $sram min input $corner]} { set short 1 }
+        if {[dict get $next $corner] > [instance_slack $sram min output $corner] - $sram_output_hold_floor} { set fits 0 }
+        if {$corner eq "slow" && [dict get $next slow] > [instance_slack $sram max input slow] - $sram_setup_floor} { set fits 0 }
+      }
+    }
+    if {!$short || !$fits} break
+    set gains $next
+    incr count
+  }
+  skip_delay_buffers $buffers $count
+  puts [format "cts: %s clocked %.1f ps earlier at SS, %.1f at FF, %d of %d delay buffers removed" \
+    [join [lmap sram $srams {$sram getName}] " and "] [dict get $gains slow] [dict get $gains fast] $count [llength $buffers]]
+}
+estimate_parasitics -placement
+
+# Bring gated groups that the tree builder clocked late back toward the mean,
+# by the same means
+lassign [gate_group_means] clock_mean group_means
+dict for {gate group_mean} $group_means {
+  set net [[$gate findITerm CLK] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  if {$loads != 1} continue
+  set buffers [private_delay_buffers $net]
+  set count 0
+  set gain 0.0
+  while {$count < [llength $buffers]} {
+    set next [expr {$gain + [clock_cell_delay [lindex $buffers $count] slow]}]
+    if {$group_mean - $next < $clock_mean + 5.0} break
+    set gain $next
+    incr count
+  }
+  if {$count == 0} continue
+  skip_delay_buffers $buffers $count
+  puts [format "cts: %s group at %.1f ps against a mean of %.1f ps at SS, clocked %.1f ps earlier, %d of %d delay buffers removed" \
+    [$gate getName] $group_mean $clock_mean $gain $count [llength $buffers]]
+}
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew -setup -corner slow > build/flow/reports/cts_skew_slow.txt
 report_clock_skew -hold -corner fast > build/flow/reports/cts_skew_fast.txt
+foreach corner $::flow_corners {
+  puts [format "cts: core_clk mean arrival %.1f ps at %s" [mean_clock_arrival core_clk $corner] $corner]
+}
+
+# Order the scan chains along the trees, so that neighbours in a chain share
+# a leaf buffer and their shift paths need no hold delay
+restitch_chains build/flow/scan_chains.json
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_connect
+
+# Put wout_ready's short paths behind a buffer of their own, so that their
+# hold delay stays off the net that feeds the skid buffer's enables
+set port_buffer_net ""
+foreach iterm [[[$block findBTerm wout_ready] getNet] getITerms] {
+  if {[$iterm isInputSignal]} { set port_buffer_net [[[$iterm getInst] findITerm Y] getNet] }
+}
+set short_loads {}
+foreach iterm [$port_buffer_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential]} { lappend short_loads $iterm; continue }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set registers 1
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isSequential]} { set registers 0 }
+  }
+  if {$registers} { lappend short_loads $iterm }
+}
+set branch [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] wout_ready_short_paths]
+set branch_net [odb::dbNet_create $block wout_ready_short_paths]
+lassign [[lindex $short_loads 0] getAvgXY] found x y
+$branch setLocation $x $y
+$branch setPlacementStatus PLACED
+[$branch findITerm A] connect $port_buffer_net
+[$branch findITerm Y] connect $branch_net
+foreach iterm $short_loads {
+  $iterm disconnect
+  $iterm connect $branch_net
+}
+puts "cts: [llength $short_loads] short wout_ready paths moved behind their own buffer"
+detailed_placement
+global_connect
+estimate_parasitics -placement
 report_clock_min_period
 report_corner_slack "cts: before repair"
 
-# Put delay at the scan and SRAM inputs that miss hold before general repair
+# Repair setup with the sign-off's derates
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# Repair hold with the clock derates widened, first by delay at the scan and
+# SRAM pins, then in general
+hold_clock_derate $::env(HOLD_CLOCK_DERATE)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 add_pin_delays $hold_margin cts
 detailed_placement
 global_connect
 estimate_parasitics -placement
-
-# Repair setup, then hold at all three corners
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+hold_clock_derate 0.0
 detailed_placement
 check_placement -verbose
 global_connect

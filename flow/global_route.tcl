@@ -42,10 +42,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_design.rpt
 
 # Repair setup, then hold at all three corners, with the margins that cover
-# the step from these estimates to extracted wires
+# the step from these estimates to extracted wires. Hold is repaired with
+# the clock derates widened, as in the clock-tree stage.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
+hold_clock_derate $::env(HOLD_CLOCK_DERATE)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+hold_clock_derate 0.0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_timing.rpt

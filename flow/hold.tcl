@@ -49,3 +49,15 @@ proc report_corner_slack {tag} {
       [sta::worst_slack -min -corner $name] [sta::total_negative_slack -min -corner $name]]
   }
 }
+
+# Widen the clock derates by extra on each side while hold is repaired. The
+# global route's clock wires err in proportion to the clock path that a
+# launch and a capture do not share, so the margin grows with that path
+# instead of being one figure for every endpoint: two flops on one leaf net
+# get almost none, a port or a path between gated branches gets the most.
+proc hold_clock_derate {extra} {
+  foreach type {-cell_delay -net_delay} {
+    set_timing_derate -early -clock $type [expr {0.95 - $extra}]
+    set_timing_derate -late -clock $type [expr {1.05 + $extra}]
+  }
+}

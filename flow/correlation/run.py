@@ -6,7 +6,7 @@ import subprocess
 import sys
 import time
 
-BUILD = "/var/cache/fulmar-build/flow"
+BUILD = os.environ.get("CORR_BUILD", "build/flow")
 SCRATCH = os.environ.get("CORR_SCRATCH", "/var/cache/corr")
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}

@@ -235,18 +235,20 @@ side directly, 69 register endpoints behind one port buffer, and it is
 registered once for the freeze of the computation. Its path is single-cycle
 on core_clk, with no exception.
 
-The core_clk cycle is split between you and the block. About 470 ps of it are
-inside the block, from the pin to the output-register enables. The rest is
-yours, for the sink's clock-to-output and the wire to the east edge. The
-constraints give the neighbour 510 ps.
+The core_clk cycle is split between you and the block. The constraints give
+you 510 ps, counted from the block's mean clock arrival, for the sink's
+clock-to-output and the wire to the east edge. The rest belongs to the block,
+from the pin to the output-register enables. Because the weight-out registers
+are clocked about 36 ps ahead of the mean and their setup time is about
+24 ps, the block's own share is the required time of its path less your
+510 ps, not the nominal 470 ps.
 
 =========================  ==================================  ==========================
 figure                     value                               run
 =========================  ==================================  ==========================
-inside the block, budget   about 470 ps                        --
 outside the block, budget  510 ps (set_input_delay)            --
-inside the block, SS       411.5 ps to the 69 output-register  signoff_b, exception check
-                           endpoints, slack 6.9 ps
+inside the block, SS       411.4 ps against a budget of        signoff_b, exception check
+                           417.9 ps, slack 6.5 ps
 =========================  ==================================  ==========================
 
 The measured figure comes from the exception check (flow/exceptions.tcl) on

@@ -11,6 +11,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 file mkdir build/flow/reports
 set block [ord::get_db_block]
 
+# Rename each net that shares its name with an instance. The SPEF name map
+# gives both the same name, and the reader then takes the net's nodes for
+# pins of the instance.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    puts "eco: net $name renamed ${name}_net, the name of an instance"
+  }
+}
+
 # Extract with the platform's rules, one set for every corner. The extractor
 # reorders every wire in place and drops the router's patches, and
 # detailed_route then reads the reordered wires as broken routing (run eco_a).

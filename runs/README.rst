@@ -35,6 +35,11 @@ eco_b        ec0bf7e  eco      +8.5 (c)   0            +8.1    --        234  23
 eco_c        ec0bf7e  eco      +16.9      0            +8.1    --        0    232.0 x 165.8 um  eco.rst
 signoff_b    ec0bf7e  signoff  +6.4       0            +8.1    --        0    232.0 x 165.8 um  signoff.rst
 release_1.0  ec0bf7e  signoff  +6.4       0            +8.1    --        0    232.0 x 165.8 um  signoff.rst
+cts_d        ec0bf7e  cts      -0.5       -0.5         +8.1    --        --   232.0 x 165.8 um  release_1_1.rst
+grt_d        ec0bf7e  groute   +33.5 (d)  0            +8.0    0         --   232.0 x 165.8 um  release_1_1.rst
+route_d      ec0bf7e  route    +8.0       0            +6.9    0         0    232.0 x 165.8 um  release_1_1.rst
+eco_d        ec0bf7e  eco      +8.0       0            +6.9    --        0    232.0 x 165.8 um  release_1_1.rst
+signoff_c    ec0bf7e  signoff  +8.0       0            +8.2    --        0    232.0 x 165.8 um  release_1_1.rst
 ===========  =======  =======  =========  ===========  ======  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -55,6 +60,12 @@ worst of SS, TT and FF, which the flow now times together; it is at FF in
 every row. eco_b's detailed routing ended with 234 violations and the stage
 failed; eco_c swaps cells only and changes no wire. place_g to eco_c are the
 stages of run signoff_b, one make signoff from an empty build folder.
+
+cts_d to signoff_c are the first run of the release 1.1 flow, from release
+1.0's stitched database; its sign-off failed on one port register's skew
+(runs/release_1_1.rst). The clock-tree trials tree_a to tree_j, read before
+repair, are in the same record, and the correlation of route_d in
+correlation.rst.
 
 place.png is the layout picture of place_e, place_units.png that of place_g
 coloured by unit, and final.png that of eco_c (fill left out).

@@ -198,3 +198,47 @@ capacitance checks at global route. The per-net comparison uses the routed
 layers of final.def, because the estimated SPEF carries no layer. The
 cause of the data-path loss on the u_update.rho_acc endpoints was not
 found. The 5% derate was only weighed, not varied.
+
+Release 1.1, first routed database
+----------------------------------
+
+The same sessions ran on the first routed database of the 1.1 flow (run
+signoff_c): its 9_global_route.odb with the M2 to M7 RC scaled by 0.75 (C)
+and 0.82 (R), with and without the clock derates widened by 3% on each side
+(CORR_HOLD_DERATE, as the flow repairs hold), against its final.odb with
+final.spef. The build folder and scratch folder are given by CORR_BUILD and
+CORR_SCRATCH::
+
+    CORR_BUILD=<build>/flow CORR_SCRATCH=<scratch> python3 flow/correlation/run.py spef_SS spef_FF spef_TT
+    CORR_RC_SCALE='0.75 0.82' python3 flow/correlation/run.py scaled_SS scaled_FF
+    CORR_HOLD_DERATE=0.03 CORR_RC_SCALE='0.75 0.82' python3 flow/correlation/run.py scaled_SS scaled_FF
+    python3 flow/correlation/paths.py scaled_0.75_0.82
+
+Worst slacks in ps. The scaled estimate reproduces the global-route stage's
+closing line to the digit.
+
+======  ==================  ===============  ===============  ==========
+corner  view                setup WNS        hold WNS         below 10
+======  ==================  ===============  ===============  ==========
+SS      scaled estimate     33.55            28.93            0
+SS      same, derate +3%    12.48            8.62             --
+SS      extracted           8.03             22.08            0
+TT      extracted           178.15           15.60            --
+FF      scaled estimate     246.76           8.02             7
+FF      same, derate +3%    232.43           5.02             --
+FF      extracted           251.48           6.91             27
+======  ==================  ===============  ===============  ==========
+
+On the 200 worst hold endpoints the step from the scaled estimate to
+extraction cost 1.0 ps at the median, 4.9 ps at the 10th percentile and
+8.9 ps at the worst at FF (11.2 ps at SS), almost all of it in the data
+path at SS and two thirds in the clock at FF. The 1.0 tree had lost 8 to
+12 ps at the worst endpoints after the same scaling, with 283 to 411 ps of
+unshared clock path. The scale therefore stays at 0.75 and 0.82. Setup lost
+25.5 ps on the worst endpoint and up to 58.4 ps on the 200 worst, within
+the 42 ps margin on the endpoint that matters (+8.0 ps extracted).
+
+The widened derate made the repair stop at 5.02 ps at FF on the worst
+endpoint, which came out at 6.91 ps extracted, short of release 1.0's
+8.1 ps. The fixed hold margin of the global-route stage is raised from 5 to
+8 ps for the run that counts, which on these losses leaves about 10 ps at FF.

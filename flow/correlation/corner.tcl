@@ -46,6 +46,13 @@ if {[info exists ::env(CORR_RC_SCALE)]} {
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 
+# Widen the clock derates as the flow does while it repairs hold
+if {[info exists ::env(CORR_HOLD_DERATE)] && $::env(CORR_HOLD_DERATE) ne ""} {
+  source flow/hold.tcl
+  hold_clock_derate $::env(CORR_HOLD_DERATE)
+  note "clock derates widened by $::env(CORR_HOLD_DERATE) on each side"
+}
+
 # Build the parasitics
 set start [clock seconds]
 if {$source eq "spef"} {

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # fulmar_rzf slack, data and clock delays, estimate against extraction
 
+import os
 import re
 import statistics
 import sys
 
-SCRATCH = "/var/cache/corr"
+SCRATCH = os.environ.get("CORR_SCRATCH", "/var/cache/corr")
 CORNERS = ["SS", "TT", "FF"]
 WORST = 200
 ESTIMATE = sys.argv[1] if len(sys.argv) > 1 else "estimate"

@@ -1,0 +1,177 @@
+Release 1.1: hold buffers, clock tree and wout_ready
+====================================================
+
+Release 1.0 (run signoff_b) spent about 18,900 delay and hold buffers, 14% of
+its placed cells, on paths that the function does not need. The chains were
+stitched by location before the trees were built, so most neighbours in a
+chain sat on different leaf nets or behind different clock gates, and every
+scan input got delay at the pin. The tree builder balanced each SRAM's clock
+gate like a register, so each macro was clocked a gate delay after its
+registers and its inputs needed about 50 ps of hold delay. The 1.1 changes
+are all in the clock-tree and global-route stages. The RTL stays at ec0bf7e,
+and synthesis, floorplan, placement and the scan stitch are those of 1.0.
+
+Scan order
+----------
+
+The clock-tree stage orders the chains again once the trees are built
+(flow/scan_order.tcl). It walks each clock's tree from the root buffer,
+takes each leaf net's flops nearest first and the branches nearest first,
+and cuts the core_clk order into seven chains of 2,174 flops. Chain 7 keeps
+the 75 cfg_clk flops. No chain ends on a synchronizer's first stage. Links
+by clock relation, counted on the tree of release 1.0:
+
+=========================  =====================  ===================
+link                       stitched by location   ordered by the tree
+=========================  =====================  ===================
+both flops on one leaf     8,236                  14,466
+one clock gate             5,226                  805
+different gates            1,822                  4
+=========================  =====================  ===================
+
+On one leaf net the shift paths still had 14 to 20 ps of hold slack at
+placement, below the flat 20 ps margin of 1.0, so a flat margin would have
+given about 7,100 of them a buffer. The flow now repairs hold with the clock
+derates widened by 3% on each side (HOLD_CLOCK_DERATE) and a fixed margin of
+5 ps, so that the margin grows with the clock path that launch and capture
+do not share. The 1.0 correlation found the global route's estimate
+optimistic by 8 to 12 ps after scaling, nearly all in the clock wires of
+paths with 283 to 411 ps of unshared clock path. At 3% such a path gets 17
+to 25 ps plus 5 ps, and two flops on one leaf net get about 5 ps.
+
+SRAM clocks
+-----------
+
+After the trees are built, each SRAM gate's clock pin moves up the tree
+past the delay buffers above it, one buffer at a time, until every input of
+the macro has 30 ps of hold slack at SS, TT and FF, as long as its output
+hold keeps 60 ps and its input setup 150 ps. Input setup had 212 to 850 ps
+and output hold 164 to 207 ps to spare at SS.
+
+wout_ready
+----------
+
+wout_ready's two short paths (the registered ready and the transfer flag)
+now hang on a buffer of their own, wout_ready_short_paths, so that their
+hold delay stays off the net that feeds the skid buffer's 69 enables.
+
+In signoff_c this did not keep the delay off the shared net. The hold
+repair still put six BUFx2 on the port net ahead of the port buffer and one
+after it, because the enable paths miss hold too once the clock derates are
+widened: an input port shares no clock path with its registers, so it gets
+the full 3% of the capture clock. The enables are still driven by a BUFx2
+with 40 loads (95 ps). The slack grew all the same, because the skid
+buffer's registers now sit 29 ps ahead of the reference register instead of
+36 ps (make check-exceptions on the final database):
+
+=========================  ==================  ==================
+wout_ready, SS             1.0, signoff_b      1.1, signoff_c
+=========================  ==================  ==================
+delay inside the block     411.4 ps            404.1 ps
+budget from the path       417.9 ps            425.0 ps
+slack                      +6.5 ps             +20.9 ps
+loads on the port net      1                   1
+buffers before the logic   9                   10
+register inputs            70                  70
+=========================  ==================  ==================
+
+Clock tree trials
+-----------------
+
+Each trial built the trees on the stitched database of 1.0 and was read
+before any repair, with placement estimates, by the mean of the registers'
+arrivals as the sign-off computes it. On signoff_b this reading was 429.3 ps
+where the sign-off read 400.3 ps on extracted wires, and 85.1 ps of skew
+where it read 91.6 ps.
+
+======  =========================================================  ==========  ==========
+trial   change                                                     SS mean     SS skew
+======  =========================================================  ==========  ==========
+tree_a  release 1.0 (LVT buffers, one gate a group)                429.3 ps    85.1 ps
+tree_b  update gate copied five times, 1,272 sinks each            450.5 ps    89.7 ps
+tree_c  tree_b with 30-sink leaf clusters of 30 um                 454.0 ps    73.6 ps
+tree_d  SRAM gates hung on the tree after it was built             474.9 ps    92.9 ps
+tree_e  tree_d with the update gate copied five times              473.3 ps    79.0 ps
+tree_f  tree_d with every gate split to 700 sinks (21 gates)       434.7 ps    94.2 ps
+tree_g  SLVT buffers, root buffers and clock gates                 369.0 ps    84.0 ps
+tree_h  tree_g with the update gate copied five times              382.3 ps    85.2 ps
+tree_i  tree_g, SRAM and late gates moved up past buffers          369.0 ps    84.0 ps
+tree_j  tree_i with BUFx16f and BUFx24 in the buffer list          371.5 ps    102.3 ps
+======  =========================================================  ==========  ==========
+
+Copying the large gate cut the update group's depth from six levels to three
+or four, but the tree builder then delayed the other gates and the copies'
+own inputs to the slowest branch, and the mean rose. The SLVT clock network
+took 60 ps off the mean at SS, 36 at TT and 19 at FF, and is what the flow
+now builds. The remaining skew comes from two places. Ten of the weight-out
+port registers hang behind a buffer that the tree builder added for wire
+length (max_length16217), at 432 ps, and lane 3's group arrives at 348 ps.
+tree_i moved the sequencer's gate up by one buffer (from 414.8 to 393.2 ps);
+the mean did not move.
+
+First routed run: signoff_c
+---------------------------
+
+Run signoff_c took the flow of these changes from release 1.0's stitched
+database (7_stitch.odb, whose inputs are unchanged) through the clock trees,
+global and detailed routing, the ECO, the final stage, the views and one
+``signoff run --record``. The ECO stage first stopped on its own check: the
+wout_ready branch buffer and its net had one name, so the SPEF name map gave
+both one index and the reader took the net's nodes for the buffer's pins
+(STA-1652). The ECO now renames such a net before extraction, and make went
+on from the ECO.
+
+The sign-off ended::
+
+    SIGNOFF FAIL fulmar_rzf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail port_skew/func/SS/core_clk: 0.055974 ns (at most 0.05086), u_seq.ctl_count[4]$_DFF_P_/CLK at 0.3997, mean 0.3437; 1 of 138 port registers over
+
+The one failing item is a port register of the sequencer, whose gate the
+tree builder left 13 buffer levels deep (group mean 428.0 ps against a clock
+mean of 367.7 ps in the clock report at SS). Every other check passed.
+
+=====================================  =====================  =====================
+figure (sign-off unless noted)         1.0, signoff_b         1.1, signoff_c
+=====================================  =====================  =====================
+verdict                                SIGNOFF PASS           FAIL (port skew, SS)
+setup slack, SS                        +6.4 ps                +8.0 ps
+hold slack, worst of SS, TT and FF     +8.12 ps (FF)          +8.15 ps (FF)
+core_clk mean arrival, SS / TT / FF    400.3 / 305.4 / 251.1  343.7 / 271.5 / 233.5
+core_clk skew                          91.6 ps                94.4 ps
+port-register skew, SS                 23.5 ps                56.0 ps
+delay and hold buffers (buffer rep.)   18,931                 1,518
+placed cells                           135,718                118,349
+utilization                            58.8%                  55.3%
+power at TT                            86.63 mW               87.21 mW
+clock network power                    11.40 mW               12.67 mW
+combinational power                    14.53 mW               13.84 mW
+delay and hold buffers' power (a)      0.82 mW, 5.6%          0.09 mW, 0.6%
+detailed route                         2,053 to 4,011 s       3,539 s, 39.9 GB
+=====================================  =====================  =====================
+
+(a) off the clock tree, and its share of the combinational power, from the
+sign-off's power table (make buffer-report). The tree builder's delay
+buffers are clock power: 58 BUFx24 LVT at 0.75 mW in 1.0, 33 BUFx24 SLVT at
+0.59 mW in 1.1.
+
+Buffers by origin in signoff_c: 476 pin delays and 832 hold buffers in the
+clock-tree stage, 177 hold buffers in the global-route stage and 33 delay
+buffers of the tree builder, against 15,097, 2,401, 1,375 and 58.
+
+The mean arrival fell by 57 ps at SS, nearly all from the SLVT clock
+network, but the skew did not fall. The latest registers are the sequencer's
+group (426 to 430 ps at SS) and ten weight-out registers behind the tree
+builder's max_length16217 buffer (437 ps); the earliest register group is
+lane 0 at 337 ps. The SLVT network also raised clock power by 1.26 mW, more
+than the 0.70 mW that the hold buffers gave back, so power rose.
+
+What the next run changes
+-------------------------
+
+The flow after signoff_c moves each gate's clock pin up past any clock
+buffer, not only private delay buffers (tree_i: the sequencer's group from
+414.8 to 393.2 ps on placement estimates, and the direction and residual
+SRAMs clocked 126 ps earlier at SS instead of 23 ps), names the wout_ready
+branch net apart from its buffer, and raises the global route's fixed hold
+margin from 5 to 8 ps (runs/correlation.rst). These were tried on the
+clock-tree stage only, not yet through routing and sign-off.

@@ -11,7 +11,7 @@ export HOLD_CLOCK_DERATE = 0.03
 # at SS and 13 ps at FF, setup 42 ps away from the rho_acc paths
 export GRT_CAP_SCALE = 0.75
 export GRT_RES_SCALE = 0.82
-export GRT_HOLD_MARGIN = 5
+export GRT_HOLD_MARGIN = 8
 export GRT_SETUP_MARGIN = 42
 
 # Timing ECO on extracted wires: small margins, so that it touches few cells

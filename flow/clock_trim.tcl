@@ -1,24 +1,5 @@
 # fulmar_rzf clock delay trimming
 
-# The tree builder's delay buffers that feed only the gates on this net,
-# nearest first
-proc private_delay_buffers {net} {
-  set buffers {}
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
-    lappend buffers $driver
-    set net [[$driver findITerm A] getNet]
-    set loads 0
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-    if {$loads != 1} break
-  }
-  return $buffers
-}
-
 # Delay of a clock buffer at a corner, in ps
 proc clock_cell_delay {inst corner} {
   set times {}
@@ -27,20 +8,6 @@ proc clock_cell_delay {inst corner} {
     lappend times [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]
   }
   expr {([lindex $times 1] - [lindex $times 0]) * 1e12}
-}
-
-# Take the first count of these delay buffers out, moving their loads up
-proc skip_delay_buffers {buffers count} {
-  foreach buffer [lrange $buffers 0 [expr {$count - 1}]] {
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
-    foreach iterm $loads { $iterm disconnect }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    foreach iterm $loads { $iterm connect $input }
-  }
 }
 
 # Worst slack at a corner of the paths into or out of an instance, in ps
@@ -75,4 +42,36 @@ proc gate_group_means {} {
   set result {}
   dict for {gate sum} $sums { dict set result $gate [expr {$sum / [dict get $counts $gate]}] }
   list [expr {[dict get $means slow] * 1e12}] $result
+}
+
+# The clock buffers between a net and the root buffer, nearest first
+proc clock_buffers_above {net} {
+  set buffers {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    if {[llength [$net getBTerms]]} break
+    lappend buffers $driver
+  }
+  return $buffers
+}
+
+# Move one clock pin up past count delay buffers, which keep their other loads
+proc hop_clock_pin {pin count} {
+  for {set step 0} {$step < $count} {incr step} {
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    set input [[$driver findITerm A] getNet]
+    set output [$pin getNet]
+    $pin disconnect
+    $pin connect $input
+    set loads 0
+    foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads == 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+    }
+  }
 }

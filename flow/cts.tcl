@@ -109,7 +109,7 @@ estimate_parasitics -placement
 file mkdir build/flow/reports
 report_corner_slack "cts: tree built"
 
-# Clock each SRAM earlier by taking delay buffers out from above its gate.
+# Clock each SRAM earlier by moving its gate's clock pin up the tree.
 # The tree builder balances an SRAM gate like a register, so the macro was
 # clocked a gate delay after its registers and its inputs needed about 50 ps
 # of hold delay each. Its input setup and output hold have hundreds of ps to
@@ -117,24 +117,14 @@ report_corner_slack "cts: tree built"
 set sram_hold_target 30.0
 set sram_output_hold_floor 60.0
 set sram_setup_floor 150.0
-set groups {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set sram ""
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { dict lappend groups [[$gate findITerm CLK] getNet] [$iterm getInst] }
+    if {[[[$iterm getInst] getMaster] isBlock]} { set sram [$iterm getInst] }
   }
-}
-dict for {net srams} $groups {
-  set sram_only 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set macro_loads 0
-    foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
-      if {[[[$load getInst] getMaster] isBlock]} { incr macro_loads }
-    }
-    if {!$macro_loads} { set sram_only 0 }
-  }
-  set buffers [expr {$sram_only ? [private_delay_buffers $net] : {}}]
+  if {$sram eq ""} continue
+  set buffers [clock_buffers_above [[$gate findITerm CLK] getNet]]
   set count 0
   set gains {slow 0.0 typ 0.0 fast 0.0}
   while {$count < [llength $buffers]} {
@@ -143,42 +133,37 @@ dict for {net srams} $groups {
     set fits 1
     foreach corner $::flow_corners {
       dict set next $corner [expr {[dict get $gains $corner] + [clock_cell_delay [lindex $buffers $count] $corner]}]
-      foreach sram $srams {
-        if {[dict get $gains $corner] < $sram_hold_target - [instance_slack $sram min input $corner]} { set short 1 }
-        if {[dict get $next $corner] > [instance_slack $sram min output $corner] - $sram_output_hold_floor} { set fits 0 }
-        if {$corner eq "slow" && [dict get $next slow] > [instance_slack $sram max input slow] - $sram_setup_floor} { set fits 0 }
-      }
+      if {[dict get $gains $corner] < $sram_hold_target - [instance_slack $sram min input $corner]} { set short 1 }
+      if {[dict get $next $corner] > [instance_slack $sram min output $corner] - $sram_output_hold_floor} { set fits 0 }
     }
+    if {[dict get $next slow] > [instance_slack $sram max input slow] - $sram_setup_floor} { set fits 0 }
     if {!$short || !$fits} break
     set gains $next
     incr count
   }
-  skip_delay_buffers $buffers $count
-  puts [format "cts: %s clocked %.1f ps earlier at SS, %.1f at FF, %d of %d delay buffers removed" \
-    [join [lmap sram $srams {$sram getName}] " and "] [dict get $gains slow] [dict get $gains fast] $count [llength $buffers]]
+  hop_clock_pin [$gate findITerm CLK] $count
+  puts [format "cts: %s clocked %.1f ps earlier at SS, %.1f at FF, %d of %d clock buffers passed" \
+    [$sram getName] [dict get $gains slow] [dict get $gains fast] $count [llength $buffers]]
 }
 estimate_parasitics -placement
 
-# Bring gated groups that the tree builder clocked late back toward the mean,
-# by the same means
+# Move the clock pins of gates whose groups the tree builder clocked late up
+# the tree, toward the mean
 lassign [gate_group_means] clock_mean group_means
 dict for {gate group_mean} $group_means {
   set net [[$gate findITerm CLK] getNet]
-  set loads 0
-  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-  if {$loads != 1} continue
-  set buffers [private_delay_buffers $net]
+  set buffers [clock_buffers_above $net]
   set count 0
   set gain 0.0
   while {$count < [llength $buffers]} {
     set next [expr {$gain + [clock_cell_delay [lindex $buffers $count] slow]}]
-    if {$group_mean - $next < $clock_mean + 5.0} break
+    if {$group_mean - $next < $clock_mean - 5.0} break
     set gain $next
     incr count
   }
   if {$count == 0} continue
-  skip_delay_buffers $buffers $count
-  puts [format "cts: %s group at %.1f ps against a mean of %.1f ps at SS, clocked %.1f ps earlier, %d of %d delay buffers removed" \
+  hop_clock_pin [$gate findITerm CLK] $count
+  puts [format "cts: %s group at %.1f ps against a mean of %.1f ps at SS, clocked %.1f ps earlier, %d of %d clock buffers passed" \
     [$gate getName] $group_mean $clock_mean $gain $count [llength $buffers]]
 }
 detailed_placement
@@ -217,7 +202,7 @@ foreach iterm [$port_buffer_net getITerms] {
   if {$registers} { lappend short_loads $iterm }
 }
 set branch [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] wout_ready_short_paths]
-set branch_net [odb::dbNet_create $block wout_ready_short_paths]
+set branch_net [odb::dbNet_create $block wout_ready_short_paths_net]
 lassign [[lindex $short_loads 0] getAvgXY] found x y
 $branch setLocation $x $y
 $branch setPlacementStatus PLACED
@@ -247,6 +232,33 @@ global_connect
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -verbose
 hold_clock_derate 0.0
+
+# Size up the buffers that fan wout_ready out to the skid buffer's enables.
+# Repair left a BUFx2 on 40 enables (95 ps at SS in signoff_c), and setup
+# repair does not reach a net behind the port's hold delay.
+set strong [$db findMaster BUFx8_ASAP7_75t_L]
+set nets [list [[$block findBTerm wout_ready] getNet]]
+set sized 0
+for {set level 0} {$level < 12 && [llength $nets]} {incr level} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lappend next [$output getNet]
+      set loads 0
+      foreach load [[$output getNet] getITerms] { if {[$load isInputSignal]} { incr loads } }
+      if {$loads >= 16 && [regexp {^BUFx[2-5]_} [[$inst getMaster] getName]]} {
+        $inst swapMaster $strong
+        incr sized
+      }
+    }
+  }
+  set nets [lsort -unique $next]
+}
+puts "cts: $sized buffers on wout_ready's fanout sized to BUFx8"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -126,6 +126,13 @@ The sign-off ended::
     SIGNOFF FAIL fulmar_rzf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
     fail port_skew/func/SS/core_clk: 0.055974 ns (at most 0.05086), u_seq.ctl_count[4]$_DFF_P_/CLK at 0.3997, mean 0.3437; 1 of 138 port registers over
 
+The project's own checks after it all passed: check-final, clock-report,
+buffer-report, check-exceptions, check-views, cells, scan-shift (all eight
+chains of the final netlist in the new order, 1,008 s) and four-state.
+Stage times (s): cts 919, global_route 1,564, route 3,539 (39.9 GB at the
+pinned thread count), eco 301, final 291, gds 24, views about 600, signoff
+2,096.
+
 The one failing item is a port register of the sequencer, whose gate the
 tree builder left 13 buffer levels deep (group mean 428.0 ps against a clock
 mean of 367.7 ps in the clock report at SS). Every other check passed.
@@ -172,6 +179,20 @@ The flow after signoff_c moves each gate's clock pin up past any clock
 buffer, not only private delay buffers (tree_i: the sequencer's group from
 414.8 to 393.2 ps on placement estimates, and the direction and residual
 SRAMs clocked 126 ps earlier at SS instead of 23 ps), names the wout_ready
-branch net apart from its buffer, and raises the global route's fixed hold
-margin from 5 to 8 ps (runs/correlation.rst). These were tried on the
-clock-tree stage only, not yet through routing and sign-off.
+branch net apart from its buffer, sizes the buffers that fan wout_ready out
+to 16 or more enables to BUFx8, and raises the global route's fixed hold
+margin from 5 to 8 ps (runs/correlation.rst). These were run through the
+clock-tree stage only (with the sequencer's group held 5 ps above the mean
+rather than below it), not yet through routing and sign-off. That run put
+delay on 7 scan and SRAM inputs (18 buffers, against 476 in signoff_c),
+inserted 696 hold buffers (832), sized three buffers on wout_ready's fanout
+and ended with setup -0.5 ps at SS and hold +8.1 ps at FF on placement
+estimates.
+
+Still open for 1.1: the mean arrival (343.7 ps against 330 ps), the skew
+(94.4 ps against 70 ps) and the power (87.21 mW against 84.0 mW). The skew
+needs the ten weight-out registers behind max_length16217 and lane 0's early
+group brought toward the mean. The power needs the clock network back below
+its LVT figure, for example with LVT leaf buffers under an SLVT trunk and
+smaller delay buffers than the tree builder's BUFx24, since the hold buffers
+now cost only 0.09 mW.

@@ -7,18 +7,44 @@ four conjugate-gradient iterations per layer, without forming an inverse. It
 is hardened on ASAP7 as one flat block at 983.04 MHz (SS, 0.63 V, 100 C), with
 four complex MAC lanes and seven SRAM macros.
 
-**The design is signed off.** One `make signoff RECORD=1` from an empty
+**Release 1.0 is signed off.** One `make signoff RECORD=1` from an empty
 build folder (run signoff_b) ended `SIGNOFF PASS fulmar_rzf: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record` after 3,634 s
 of sign-off, with every timing, layout and function check at its limit, and
 the project's own checks after it, which all passed (see below).
 
-**Release 1.0** rests on that run's database, built by the flow of commit
-b6e69ef (RTL frozen at ec0bf7e). Its release run, `signoff run
-signoff/fulmar_rzf.toml --release` on the same build, ended `SIGNOFF PASS
-fulmar_rzf: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults` (3,062 s, run release_1.0, runs/signoff.rst), so the release is
-signed off. The commit that carries this README is tagged release-1.0.
+## Releases
+
+| release | commit | flow and RTL | sign-off | status |
+|---|---|---|---|---|
+| 1.0 | 446db15 | flow of b6e69ef, RTL ec0bf7e | signoff_b; release run release_1.0: `SIGNOFF PASS fulmar_rzf: 29 passed` (3,062 s, runs/signoff.rst) | released, signed off |
+| 1.1 | not yet | flow after 4754c05, RTL ec0bf7e | first run signoff_c: `SIGNOFF FAIL`, one port register 56.0 ps from the mean against 50.9 ps (runs/release_1_1.rst) | in work, not signed off |
+
+To rebuild release 1.0, check out commit 446db15 (tagged release-1.0 where
+the tag is present) and run `make signoff RECORD=1` with an empty build
+folder. Its figures below come from that commit.
+
+Release 1.1 keeps the RTL, the outline, the pins, the SRAM places and the
+bench of 1.0 and changes the implementation from the clock trees on. Its
+goals, each to be measured in one `make signoff RECORD=1` from an empty build
+folder, against 1.0 and the first 1.1 run:
+
+| goal | 1.0 (signoff_b) | 1.1 first run (signoff_c) | status |
+|---|---|---|---|
+| SIGNOFF PASS and every own script | pass | FAIL: port-register skew at SS 56.0 ps (u_seq.ctl_count[4]); every own script passed | missed |
+| delay and hold buffers at most 4,000 | 18,931 | 1,518 | met in signoff_c |
+| core_clk mean arrival at SS at most 330 ps | 400.3 ps | 343.7 ps (TT 271.5, FF 233.5) | missed |
+| core_clk skew at most 70 ps | 91.6 ps | 94.4 ps | missed |
+| power at TT at most 84.0 mW | 86.63 mW | 87.21 mW (clock 12.67, combinational 13.84) | missed |
+| setup slack at SS at least +6.4 ps | +6.4 ps | +8.0 ps | met in signoff_c |
+| hold slack at every corner at least +8.1 ps | +8.12 ps (FF) | +8.15 ps (FF) | met in signoff_c |
+| wout_ready slack to the skid buffer over +6.4 ps | +6.5 ps | +20.9 ps (404.1 ps against 425.0 ps) | met in signoff_c |
+
+signoff_c ran the flow of commit 4754c05 from release 1.0's stitched
+database, not from an empty folder, so it is the first of the attempts and
+not the run that counts. The flow of the commit after it adds the changes
+that follow from signoff_c (runs/release_1_1.rst, section "What the next
+run changes"), which have been run through the clock-tree stage only.
 
 <img src="runs/final.png" width="800" alt="routed layout">
 
@@ -31,10 +57,12 @@ runs/place_units.png shows the placement coloured by unit.
 ## Targets and results
 
 Figures come from the runs named in the last column, listed in
-[runs/README.rst](runs/README.rst). The flow and sign-off figures come from
-run signoff_b, one `make signoff RECORD=1` from an empty build folder on the
-flow of commit b6e69ef (RTL frozen at ec0bf7e); this README states
-them at commit b6e69ef too.
+[runs/README.rst](runs/README.rst). The table is that of release 1.0: its
+flow and sign-off figures come from run signoff_b, one `make signoff
+RECORD=1` from an empty build folder on the flow of commit b6e69ef (RTL
+frozen at ec0bf7e). The wout_ready row is the exception check of this
+commit, which takes its budget from the timed path, run on signoff_b's
+database.
 
 | target | required | measured | status | run |
 |---|---|---|---|---|
@@ -59,7 +87,7 @@ them at commit b6e69ef too.
 | scan | eight chains, 0 to 6 on core_clk, 7 on cfg_clk | 2,174 flops on each of chains 0 to 6, 75 on chain 7 | met (shift simulation of the final netlist passes on every chain, 1,401 s) | make check-final, make scan-shift, signoff_b |
 | control outputs after reset | never X | no X in the four-state simulation of the final netlist | met | make four-state, signoff_b |
 | no exception on broadcast, freeze and enable nets | single-cycle on core_clk | every path timed single-cycle with no exception in both modes: broadcast 128 endpoints, freeze 3, clock-gate enables 15, output-register enables 69 | met | make check-exceptions, signoff_b |
-| wout_ready inside the block | about 470 ps | 411.5 ps to u_wout.wout_data[1] (slack 6.9 ps at SS), one load on the port net | met | make check-exceptions, signoff_b |
+| wout_ready inside the block | within the required time of its path | 411.4 ps against 417.9 ps to u_wout.wout_data[4] (slack 6.5 ps at SS), one load on the port net | met | make check-exceptions, signoff_b |
 | clock latency and skew | reported | mean core_clk arrival 400.3 ps at SS, 305.4 ps at TT, 251.1 ps at FF; skew 91.6 ps | -- | signoff_b |
 | placed cells | about 50,000 (estimate) | 135,718 cells, 58.8% of the core | see below | signoff_b |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | met | signoff_b |
@@ -93,8 +121,12 @@ Closed:
 - the sign-off: SIGNOFF PASS in run signoff_b, every check passed or not
   applicable (runs/signoff.rst, runs/closure.rst);
 - the project's own checks on the final netlist and database: check-final,
-  clock-report, check-exceptions, check-views, cells, scan-shift and
-  four-state, each with a bad-input target;
+  clock-report (SS, TT and FF, by clock gate, with the clock network's
+  power), buffer-report, check-exceptions, check-views (which fails on any
+  shape in the abstract's keep-out), cells, scan-shift and four-state, each
+  with a bad-input target;
+- the abstract leaves the keep-out free on every layer, and a placement run
+  records what a chip's placer reports there (runs/abstract_keepout.rst);
 - the integration guide (doc/integration.rst) and the implementation notes
   (doc/implementation.rst).
 
@@ -104,17 +136,23 @@ Open, none of which the sign-off judges:
   (run eco_b, runs/eco.rst), so a routed database that missed hold on
   extracted wires would need a new routing run;
 - the DRC deck ran on a random 82 of the die's 408 windows;
-- core_clk insertion is 395 to 493 ps at SS (global skew 97 ps); the 5%
-  derate on the unshared clock path costs the worst hold paths 32 to 37 ps
-  (runs/correlation.rst), and the tree was not shortened;
-- the hand-off LEF obstructs the keep-out on every layer up to M9, and only
-  the R0 orientation was built and checked (doc/integration.rst);
+- release 1.1 is not signed off: its first run missed the port-register
+  skew on the sequencer's group, the mean arrival (343.7 ps against 330),
+  the skew (94.4 ps against 70) and the power (87.21 mW against 84.0), and
+  wout_ready's hold delay still sits on the port net; the ten clock-tree
+  trials and their causes are in runs/release_1_1.rst;
+- only the R0 orientation was built and checked, and the abstract declares
+  no SYMMETRY; a chip that places its own macro in the keep-out must allow
+  that overlap (doc/integration.rst, runs/abstract_keepout.rst);
 - mutant survivors 19, 97, 102 and 109 are argued out of reach of the ports,
   not proved (runs/mutants.rst);
 - CI time: `make ci` now runs the function sign-off beside the flow. On a
   clean clone with an empty HOME it passed in 1,492 s (1,428 s after the unit
   tests), part of it beside the release run, against an aim of 1,200 s; the
-  flow to global placement and its early sign-off set that time.
+  flow to global placement and its early sign-off set that time;
+- repeated code that was left as it is: the power-table reading of
+  flow/buffer_report.py and flow/clock_report.py, and the chain record that
+  flow/scan_order.tcl and flow/stitch.tcl both write.
 
 ## Using the repository
 
@@ -145,9 +183,11 @@ the block timed flat), and then the project's own checks:
 | target | what it checks |
 |---|---|
 | `make check-final` | cell count, starting utilization, SLVT share, keep-out, pin sides, macro orientation, routing layers and scan chains |
-| `make clock-report` | latency and skew of each clock at each mode and corner, one corner a session |
-| `make check-exceptions` | every path of the direction broadcast and of the freeze and enable nets is timed single-cycle on core_clk, with no exception, in both modes |
-| `make check-views` | the views load, with clock-to-output ordered FF < TT < SS |
+| `make clock-report` | latency and skew of each clock at each mode and corner (SS, TT and FF), by clock gate, the port registers against the mean, and the clock network's power at TT, one corner a session |
+| `make buffer-report` | the delay and hold buffers of the final netlist by origin, with their power at TT from the sign-off's power table (BUFFER_MAX bounds the count) |
+| `make check-exceptions` | every path of the direction broadcast and of the freeze and enable nets is timed single-cycle on core_clk, with no exception, in both modes; wout_ready's delay inside the block within the required time of its own path |
+| `make check-views` | the views load, with clock-to-output ordered FF < TT < SS, and the abstract has no shape in the keep-out |
+| `make abstract-placement` | a small chip with the abstract and a 15 x 15 um stand-in in the keep-out, and what OpenROAD's placers report (outside make signoff) |
 | `make cells` | the cell models of the netlist simulations, every clock gate at every level of CLK, ENA and SE |
 | `make scan-shift` | a pattern through all eight chains of the final netlist |
 | `make four-state` | Icarus from power-up: no control output unknown after reset |

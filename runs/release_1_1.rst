@@ -182,8 +182,11 @@ SRAMs clocked 126 ps earlier at SS instead of 23 ps), names the wout_ready
 branch net apart from its buffer, sizes the buffers that fan wout_ready out
 to 16 or more enables to BUFx8, and raises the global route's fixed hold
 margin from 5 to 8 ps (runs/correlation.rst). These were run through the
-clock-tree stage only (with the sequencer's group held 5 ps above the mean
-rather than below it), not yet through routing and sign-off. That run put
+clock-tree stage only, not yet through routing and sign-off. A run of the
+committed stage to its trimming step moved the sequencer's gate past two
+buffers, 41.5 ps earlier at SS (group at 414.8 ps against a mean of
+369.1 ps on placement estimates). A full run of the stage, in which the
+group was still held 5 ps above the mean (one buffer, 21.3 ps), put
 delay on 7 scan and SRAM inputs (18 buffers, against 476 in signoff_c),
 inserted 696 hold buffers (832), sized three buffers on wout_ready's fanout
 and ended with setup -0.5 ps at SS and hold +8.1 ps at FF on placement

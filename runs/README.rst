@@ -40,6 +40,8 @@ grt_d        ec0bf7e  groute   +33.5 (d)  0            +8.0    0         --   23
 route_d      ec0bf7e  route    +8.0       0            +6.9    0         0    232.0 x 165.8 um  release_1_1.rst
 eco_d        ec0bf7e  eco      +8.0       0            +6.9    --        0    232.0 x 165.8 um  release_1_1.rst
 signoff_c    ec0bf7e  signoff  +8.0       0            +8.2    --        0    232.0 x 165.8 um  release_1_1.rst
+cts_e        ec0bf7e  cts      -0.5       -0.5         +8.1    --        --   232.0 x 165.8 um  release_1_1.rst
+grt_e        ec0bf7e  groute   +41.4 (d)  0            +10.7   0         --   232.0 x 165.8 um  release_1_1.rst
 ===========  =======  =======  =========  ===========  ======  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -65,7 +67,8 @@ cts_d to signoff_c are the first run of the release 1.1 flow, from release
 1.0's stitched database; its sign-off failed on one port register's skew
 (runs/release_1_1.rst). The clock-tree trials tree_a to tree_j, read before
 repair, are in the same record, and the correlation of route_d in
-correlation.rst.
+correlation.rst. cts_e and grt_e are the flow of commit d5adfe9 through
+global routing, not yet routed.
 
 place.png is the layout picture of place_e, place_units.png that of place_g
 coloured by unit, and final.png that of eco_c (fill left out).

@@ -192,6 +192,16 @@ inserted 696 hold buffers (832), sized three buffers on wout_ready's fanout
 and ended with setup -0.5 ps at SS and hold +8.1 ps at FF on placement
 estimates.
 
+The stage of commit d5adfe9 then ran with global routing on signoff_c's
+stitched database (runs cts_e and grt_e). The clock-tree stage put delay on
+7 scan and SRAM inputs (16 buffers) and inserted 697 hold buffers; the
+global-route stage inserted 281, with the fixed margin now 8 ps, and ended
+at setup +41.4 ps at SS and hold +10.7 ps at FF on the scaled estimate,
+against +33.5 ps and +8.0 ps for grt_d. That is 994 pin delays and hold
+buffers, and the tree builder inserted 59 delay buffers before the gates'
+pins were moved (the final count was not taken). Detailed routing and
+sign-off of it were not run in this session.
+
 Still open for 1.1: the mean arrival (343.7 ps against 330 ps), the skew
 (94.4 ps against 70 ps) and the power (87.21 mW against 84.0 mW). The skew
 needs the ten weight-out registers behind max_length16217 and lane 0's early

@@ -55,6 +55,16 @@ foreach inst [$block getInsts] {
 puts "cts: $sized clock gates sized to ICGx5 SLVT"
 detailed_placement
 
+# Place each register gate where its subtree starts, at the median of its
+# sinks. Global placement left them near their enable logic, up to 110 um
+# from their sinks (lane 0's at the die's north-west corner, its registers
+# around the centre), and each gate's long output net then delayed its group,
+# to which the tree builder delayed every other branch too: on signoff_c's
+# stitched database the mean arrival at SS fell from 368.9 to 332.2 ps on
+# placement estimates (run tree_k).
+puts "cts: [place_gates_at_sinks] clock gates placed at their sinks"
+detailed_placement
+
 # Build the trees. The SRAMs' clock pins hang on the register tree behind
 # their own clock gates, which are sinks like any flop. Wire RC is that of M5,
 # where the tree's trunks are routed.
@@ -166,6 +176,12 @@ dict for {gate group_mean} $group_means {
   puts [format "cts: %s group at %.1f ps against a mean of %.1f ps at SS, clocked %.1f ps earlier, %d of %d clock buffers passed" \
     [$gate getName] $group_mean $clock_mean $gain $count [llength $buffers]]
 }
+estimate_parasitics -placement
+
+# Move the leaf groups that the tree builder left furthest from the mean
+# toward it: late leaves up past clock buffers, early ones behind delay
+# buffers (run tree_k: skew at SS from 81.5 to 60.9 ps on placement estimates)
+trim_leaf_groups 30.0 25.0 [$db findMaster BUFx4_ASAP7_75t_SL]
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow > build/flow/reports/cts_skew_slow.txt

@@ -108,6 +108,25 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $trunk_sinks sinks on trunk nets got a buffer of their own"
+
+# Leaf buffers in LVT: the leaves are most of the clock network's internal
+# power, and the SLVT trunk keeps most of its speed. On the tree of run
+# tree_k this took the clock network's power at TT from 12.5 to 11.5 mW
+# (default activity) for 6.4 ps more mean arrival at SS (run tree_l).
+set leaf_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^BUFx(\d+f?)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} { set leaf 0 }
+  }
+  if {!$leaf} continue
+  $inst swapMaster [$db findMaster BUFx${size}_ASAP7_75t_L]
+  incr leaf_buffers
+}
+puts "cts: $leaf_buffers leaf buffers swapped to LVT"
 global_connect
 detailed_placement
 

@@ -4,10 +4,11 @@
 import argparse
 import collections
 import json
-import math
 import pathlib
 import re
 import sys
+
+from power_table import TableError, finish, read_power
 
 DECLARATION = re.compile(r"^(input|output|inout|wire|tri|supply0|supply1|assign)\b")
 INSTANCE = re.compile(r"^([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", re.S)
@@ -55,34 +56,6 @@ def read_netlist(path):
     if not instances:
         raise InputError(f"netlist {path} has no instance")
     return instances
-
-
-def read_power(path):
-    """Cell and total power in W of every instance of the power table, by name."""
-    rows = {}
-    try:
-        table = open(path)
-    except OSError as error:
-        raise InputError(f"power table {path} can't be read ({error.strerror})")
-    with table:
-        header = table.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"] or "total_w" not in header:
-            raise InputError(f"power table {path}: header {header} has no instance, cell and total_w columns")
-        column = header.index("total_w")
-        for number, line in enumerate(table, 2):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(header):
-                raise InputError(f"power table {path} line {number}: {len(fields)} fields, not {len(header)}")
-            try:
-                power = float(fields[column])
-            except ValueError:
-                raise InputError(f"power table {path} line {number}: total_w {fields[column]!r} is not a number")
-            if not math.isfinite(power):
-                raise InputError(f"power table {path} line {number}: total_w {fields[column]}")
-            if fields[0] in rows:
-                raise InputError(f"power table {path} line {number}: {fields[0]} appears twice")
-            rows[fields[0]] = (fields[1], power)
-    return rows
 
 
 def read_stages(path):
@@ -157,7 +130,7 @@ def main():
         note(f"{len(rows)} power rows; reading {arguments.stages} and {arguments.summary}")
         stages = read_stages(arguments.stages)
         figures = read_figures(arguments.summary)
-    except InputError as error:
+    except (InputError, TableError) as error:
         failures.append(str(error))
         instances = rows = stages = figures = None
 
@@ -240,20 +213,7 @@ def main():
             if count > bar:
                 failures.append(f"{count} delay and hold buffers, over the goal of {bar}")
 
-    if failures:
-        lines.append(f"Result: {len(failures)} failed")
-        lines += [f"  FAIL  {failure}" for failure in failures]
-    else:
-        lines.append("Result: passed")
-
-    text = "\n".join(lines) + "\n"
-    pathlib.Path(arguments.text).parent.mkdir(parents=True, exist_ok=True)
-    pathlib.Path(arguments.text).write_text(text)
-    result["failures"] = failures
-    pathlib.Path(arguments.json).write_text(json.dumps(result, indent=1) + "\n")
-    print(text, end="")
-    return 1 if failures else 0
-
+    return finish(lines, failures, arguments.text, arguments.json, result)
 
 if __name__ == "__main__":
     sys.exit(main())

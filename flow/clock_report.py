@@ -3,11 +3,12 @@
 
 import argparse
 import json
-import math
 import pathlib
 import re
 import sys
 import tomllib
+
+from power_table import TableError, finish, read_power
 
 LIMITS = pathlib.Path("signoff/fulmar_rzf.limits.toml")
 SPECIFICATION = pathlib.Path("doc/specification.rst")
@@ -67,32 +68,6 @@ def shown(value, digits=1):
     return "-" if value is None else f"{value:.{digits}f}"
 
 
-def read_power(path):
-    """Total power in W of each instance of a power table, by name, with its cell."""
-    rows = {}
-    with open(path) as table:
-        header = table.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"] or "total_w" not in header:
-            raise ValueError(f"{path}: header {header} has no instance, cell and total_w columns")
-        column = header.index("total_w")
-        for number, line in enumerate(table, 2):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(header):
-                raise ValueError(f"{path} line {number}: {len(fields)} fields, not {len(header)}")
-            if fields[0] in rows:
-                raise ValueError(f"{path} line {number}: {fields[0]} appears twice")
-            try:
-                power = float(fields[column])
-            except ValueError:
-                raise ValueError(f"{path} line {number}: total_w {fields[column]!r} is not a number")
-            if not math.isfinite(power):
-                raise ValueError(f"{path} line {number}: total_w {fields[column]}")
-            rows[fields[0]] = (fields[1], power)
-    if not rows:
-        raise ValueError(f"{path} has no rows")
-    return rows
-
-
 def clock_power(runs, table_path):
     """Lines on the clock network's share of the power, and failures."""
     lines = ["Clock network power"]
@@ -107,10 +82,7 @@ def clock_power(runs, table_path):
             [f"clock power: no clock network to look up in {table_path}"], None
     try:
         rows = read_power(table_path)
-    except OSError as error:
-        message = f"{table_path} can't be read ({error.strerror})"
-        return lines + [f"  not measured: {message}", ""], [f"clock power: {message}"], None
-    except ValueError as error:
+    except TableError as error:
         return lines + [f"  not measured: {error}", ""], [f"clock power: {error}"], None
 
     # Look up every repeater and clock gate of the trees
@@ -330,21 +302,9 @@ def main():
 
     lines.append(f"Skew bar: {bar_source}" + ("" if bar is not None else ", so global skew is reported only"))
     lines.append("")
-    if failures:
-        lines.append(f"Result: {len(failures)} failed")
-        lines += [f"  FAIL  {failure}" for failure in failures]
-    else:
-        lines.append("Result: passed")
-
-    text = "\n".join(lines) + "\n"
-    pathlib.Path(arguments.text).parent.mkdir(parents=True, exist_ok=True)
-    pathlib.Path(arguments.text).write_text(text)
     summary = {"database": arguments.database, "skew_bar_ps": bar, "skew_bar_source": bar_source,
-               "runs": runs, "clock_power": power, "failures": failures}
-    pathlib.Path(arguments.json).write_text(json.dumps(summary, indent=1) + "\n")
-    print(text, end="")
-    return 1 if failures else 0
-
+               "runs": runs, "clock_power": power}
+    return finish(lines, failures, arguments.text, arguments.json, summary)
 
 if __name__ == "__main__":
     sys.exit(main())

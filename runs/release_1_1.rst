@@ -97,7 +97,22 @@ tree_g  SLVT buffers, root buffers and clock gates                 369.0 ps    8
 tree_h  tree_g with the update gate copied five times              382.3 ps    85.2 ps
 tree_i  tree_g, SRAM and late gates moved up past buffers          369.0 ps    84.0 ps
 tree_j  tree_i with BUFx16f and BUFx24 in the buffer list          371.5 ps    102.3 ps
+tree_k  tree_i (a), each register gate at its sinks' median        332.2 ps    81.5 ps
+tree_k  the same, leaves over mean + 30 ps moved up (b)            333.0 ps    60.9 ps
+tree_l  tree_k trimmed, leaf buffers swapped to LVT (c)            339.4 ps    63.7 ps
 ======  =========================================================  ==========  ==========
+
+(a) tree_k to tree_l ran on signoff_c's stitched database (the same as
+1.0's) with the clock-tree stage of commit d5adfe9, read after the SRAM and
+late-gate moves. tree_i's reading of 369.0 ps is 368.9 ps there.
+
+(b) one pass over the leaf nets: a leaf whose latest register is more than
+30 ps after the mean moves its buffer's input up past clock buffers while
+its earliest register stays within 33 ps before the mean; 5 leaves moved,
+none was early enough for delay. The committed stage uses 25 and 30 ps.
+
+(c) the clock network's power at TT with the tool's default activity went
+from 12.5 to 11.5 mW (report_power, corner typ), for 6.4 ps more mean.
 
 Copying the large gate cut the update group's depth from six levels to three
 or four, but the tree builder then delayed the other gates and the copies'
@@ -108,6 +123,27 @@ port registers hang behind a buffer that the tree builder added for wire
 length (max_length16217), at 432 ps, and lane 3's group arrives at 348 ps.
 tree_i moved the sequencer's gate up by one buffer (from 414.8 to 393.2 ps);
 the mean did not move.
+
+tree_k found where the mean comes from. Global placement had left each
+register gate beside its enable logic, up to 116 um from the median of its registers
+(lane 0's gate at the die's north-west corner, its registers around the
+centre; the update gate 50 um east of its 6,362 registers). The gate's
+output net then ran to its subtree's first buffer, and the tree builder
+delayed every other branch to the slowest one: the free tree had a chain of
+five BUFx24 at its root. With each gate placed at the median of its sinks
+before the tree is built, the mean fell by 36.7 ps at SS, and hold at FF
+needed about half the repair (total negative hold slack -19,811 against
+-31,581 ps after the tree). A sweep of the leaves then took the skew from
+81.5 to 60.9 ps: the late ones were the weight-out registers behind the
+tree builder's wire-length buffer and some leaves of lane 0 and the free
+tree. The SLVT trunk now drives LVT leaf buffers, which gave back 1.0 mW of
+the clock network's power for 6.4 ps of mean.
+
+Run cts_f is the committed stage of 68da7cf (gates placed, leaves trimmed,
+leaves still SLVT) on the same stitched database, to the end of the stage:
+11 pin delays and 557 hold buffers (cts_e: 16 and 697), setup -0.5 ps at SS
+and hold +9.6 ps at FF; core_clk mean 333.2 / 262.4 / 224.6 ps at SS, TT and
+FF and skew 59.6 ps at SS on placement estimates.
 
 First routed run: signoff_c
 ---------------------------

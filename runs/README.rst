@@ -42,6 +42,10 @@ eco_d        ec0bf7e  eco      +8.0       0            +6.9    --        0    23
 signoff_c    ec0bf7e  signoff  +8.0       0            +8.2    --        0    232.0 x 165.8 um  release_1_1.rst
 cts_e        ec0bf7e  cts      -0.5       -0.5         +8.1    --        --   232.0 x 165.8 um  release_1_1.rst
 grt_e        ec0bf7e  groute   +41.4 (d)  0            +10.7   0         --   232.0 x 165.8 um  release_1_1.rst
+cts_f        ec0bf7e  cts      -0.5       -0.5         +9.6    --        --   232.0 x 165.8 um  release_1_1.rst
+place_h      ec0bf7e  place    +3.1       0            --      --        --   232.0 x 165.8 um  release_1_1.rst
+cts_g        ec0bf7e  cts      -0.5       -0.9         +8.9    --        --   232.0 x 165.8 um  release_1_1.rst
+grt_f        ec0bf7e  groute   +41.6 (d)  0            +10.1   0         --   232.0 x 165.8 um  release_1_1.rst
 ===========  =======  =======  =========  ===========  ======  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -68,7 +72,10 @@ cts_d to signoff_c are the first run of the release 1.1 flow, from release
 (runs/release_1_1.rst). The clock-tree trials tree_a to tree_j, read before
 repair, are in the same record, and the correlation of route_d in
 correlation.rst. cts_e and grt_e are the flow of commit d5adfe9 through
-global routing, not yet routed.
+global routing, not yet routed. cts_f is the clock-tree stage of commit
+68da7cf on the same stitched database. place_h, cts_g, grt_f and the rows
+after them are the stages of run signoff_d, one make signoff RECORD=1 from an
+empty build folder on the flow of commit 95ccb7a.
 
 place.png is the layout picture of place_e, place_units.png that of place_g
 coloured by unit, and final.png that of eco_c (fill left out).

@@ -139,6 +139,34 @@ tree builder's wire-length buffer and some leaves of lane 0 and the free
 tree. The SLVT trunk now drives LVT leaf buffers, which gave back 1.0 mW of
 the clock network's power for 6.4 ps of mean.
 
+Power trials
+------------
+
+The sign-off's split of signoff_c's 87.21 mW at TT leaves 60.7 mW to the
+SRAMs (40.51) and the registers (20.20), which the implementation cannot
+change with the RTL fixed. The 84.0 mW goal therefore needs 3.2 mW, 12%, out
+of the clock network (12.67 mW) and the combinational logic (13.84 mW). Three
+changes were measured on the clock-tree stage with the tool's default
+activity (report_power at TT). These figures compare one tree with another
+and are not the sign-off's, which uses the workload's activity; the
+combinational figure at default activity is not comparable at all:
+
+=====================================================  ===============  ==================
+change                                                 clock network    other effect
+=====================================================  ===============  ==================
+tree_l: leaf buffers LVT under the SLVT trunk          12.5 -> 11.5 mW  mean +6.4 ps at SS
+tree_m: 92 BUFx24 trunk and delay buffers as BUFx12    10.7 -> 10.0 mW  mean +0.3 ps, skew
+                                                                        unchanged at SS
+power recovery: repair_timing -recover_power 100       unchanged        combinational -0.4%
+=====================================================  ===============  ==================
+
+tree_m ran on the clock-tree database of run signoff_d (cts_g), which has the
+LVT leaves; its clock-pin slew was not read. The power recovery ran on
+cts_e's database and resized about 1,900 cells, nearly all by threshold
+voltage, which at TT saves leakage only (1.08 mW in all in signoff_c). The
+LVT leaves are in the flow of signoff_d; the BUFx12 trunk is not yet in any
+flow. Together the three give about 1.7 mW, short of the 3.2 mW needed.
+
 Run cts_f is the committed stage of 68da7cf (gates placed, leaves trimmed,
 leaves still SLVT) on the same stitched database, to the end of the stage:
 11 pin delays and 557 hold buffers (cts_e: 16 and 697), setup -0.5 ps at SS

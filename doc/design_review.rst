@@ -112,12 +112,15 @@ wout_ready net, abstract keep-out).
        buffers (166 ps at SS) on the ungated trunk go. The port registers then
        arrive about 90 ps before the mean, against the sign-off's 50.9 ps bar.
      - serious
-     - The gated and ungated trees are shortened together by one change that
-       applies to both (SLVT clock cells), and the tree builder balances the
-       ungated trunk against the gated groups as before. No delay chain is
-       removed by hand from the ungated trunk.
+     - The gated and ungated trees are shortened together by changes that
+       apply to both (SLVT trunk, clock gates placed at their sinks before
+       the tree is built), and the tree builder balances the ungated trunk
+       against the gated groups as before; its chain on the ungated trunk
+       fell from five buffers to three by itself. No delay chain is removed
+       by hand. Leaf trimming moves late leaves of any group toward the mean.
      - sign-off clocks check at SS, TT and FF; make clock-report (port
-       registers against the mean at SS, TT and FF)
+       registers against the mean at SS, TT and FF). Run signoff_d: 33.0,
+       29.6 and 28.5 ps at SS, TT and FF, 0 of 138 port registers over
    * - V2
      - The clock goals mixed two measures. 395 to 493 ps and 97 ps are the
        clock report's late-derated sink arrivals (mean 428.6 ps), while the
@@ -127,7 +130,8 @@ wout_ready net, abstract keep-out).
      - The goals are the sign-off's mean arrival and skew at SS. The clock
        report gains the typical corner.
      - make signoff RECORD=1 of release 1.1 against signoff_b; make
-       clock-report at SS, TT and FF
+       clock-report at SS, TT and FF. Run signoff_d: 315.4 ps and 59.9 ps as
+       the sign-off reads them, 338.0 ps mean in the clock report at SS
    * - V3
      - write_abstract_lef gives the block the die's full rectangle and the
        kit's technology LEF has no OVERLAP layer, so a monitor in the corner

@@ -10,9 +10,12 @@ copy at the chip level. The ports and their protocols are specified in the
 interface specification.
 
 Every figure below names the run that produced it, so that you can refresh it
-from a later run. Run signoff_b is the sign-off of the routed design, which
-was routed in run route_c and repaired by the ECO of run eco_c. The runs are
-listed in the runs table.
+from a later run. Run signoff_d is the sign-off of release 1.1, the design
+to integrate. Run signoff_b is that of release 1.0, which was routed in run
+route_c and repaired by the ECO of run eco_c. Release 1.1 keeps 1.0's
+floorplan stage, so the outline, pins and supply straps named from
+signoff_b are those of 1.1 too; the clock, timing, scan and power figures
+are signoff_d's. The runs are listed in the runs table.
 
 Outline
 -------
@@ -27,7 +30,7 @@ die             231.984 x 165.780 um (38,458.3 um2)              signoff_b
 core            227.664 x 161.460 um, 2.16 um inside the die     signoff_b
 keep-out        x 216.984 to 231.984 um, y 150.780 to 165.780    signoff_b
                 um (15 x 15 um, north-east corner)
-placed cells    135,718 and seven SRAM macros                    signoff_b
+placed cells    117,662 and seven SRAM macros                    signoff_d
 layers          M2 to M7 for signals, M1, M2 and M5 to M7 for    signoff_b
                 supply
 ==============  ===============================================  =========
@@ -154,29 +157,34 @@ pins. The clocks are asynchronous to each other.
 =========  =========  ======  ========  =========  ========  =========  ======================
 clock      period     corner  min (ps)  mean (ps)  max (ps)  skew (ps)  run
 =========  =========  ======  ========  =========  ========  =========  ======================
-core_clk   1017.2 ps  SS      395.5     428.6      492.7     97.2       signoff_b, clock report
-core_clk   1017.2 ps  FF      251.2     268.3      316.4     65.2       signoff_b, clock report
-cfg_clk    4069.0 ps  SS      92.3      95.8       98.9      6.5        signoff_b, clock report
-cfg_clk    4069.0 ps  FF      56.4      58.9       61.2      4.7        signoff_b, clock report
+core_clk   1017.2 ps  SS      240.0     338.0      374.2     134.1      signoff_d, clock report
+core_clk   1017.2 ps  TT      185.5     264.9      297.7     112.2      signoff_d, clock report
+core_clk   1017.2 ps  FF      156.7     225.9      257.6     100.9      signoff_d, clock report
+cfg_clk    4069.0 ps  SS      85.0      88.2       91.3      6.3        signoff_d, clock report
+cfg_clk    4069.0 ps  TT      65.6      68.3       70.7      5.1        signoff_d, clock report
+cfg_clk    4069.0 ps  FF      54.9      57.3       59.5      4.6        signoff_d, clock report
 =========  =========  ======  ========  =========  ========  =========  ======================
 
 The latency is the late arrival of the rising edge at the register and SRAM
-clock pins, from the clock pin, on signoff_b's extracted wires, and the skew is
-the latest less the earliest. The clock report covers SS and FF only. For
-TT, and as one figure per corner, the sign-off reports these clock arrivals:
+clock pins, from the clock pin, on signoff_d's extracted wires, with the
+mode's derates, and the skew is the latest less the earliest. The earliest
+core_clk pins are SRAM clock pins (240.0 to 271.3 ps at SS), which the flow
+clocks ahead of their registers on purpose. As one figure per corner, the
+sign-off reports these mean arrivals at the registers, and a core_clk skew
+of 59.9 ps among them:
 
 =========  =========  =========  =========  =========
 clock      SS (ps)    TT (ps)    FF (ps)    run
 =========  =========  =========  =========  =========
-core_clk   400.3      305.4      251.1      signoff_b
-cfg_clk    88.9       67.1       54.9       signoff_b
+core_clk   315.4      247.7      211.5      signoff_d
+cfg_clk    81.9       63.5       53.5       signoff_d
 =========  =========  =========  =========  =========
 
 The port budgets below count from the mean clock arrival at the block's
 registers. Balance the chip's clock so that your neighbours' registers see
 the edge at the block's mean insertion delay. Any difference comes out of
-the neighbour's budget. The skew among the block's port registers is 23.5 ps
-at SS (signoff_b).
+the neighbour's budget. The block's port registers lie within 33.0 ps of
+that mean at SS, 29.6 ps at TT and 28.5 ps at FF (signoff_d).
 
 Resets
 ------
@@ -239,20 +247,21 @@ The core_clk cycle is split between you and the block. The constraints give
 you 510 ps, counted from the block's mean clock arrival, for the sink's
 clock-to-output and the wire to the east edge. The rest belongs to the block,
 from the pin to the output-register enables. Because the weight-out registers
-are clocked about 36 ps ahead of the mean and their setup time is about
-24 ps, the block's own share is the required time of its path less your
-510 ps, not the nominal 470 ps.
+are clocked ahead of the mean (about 20 ps in signoff_d) and their setup
+time is about 17 to 24 ps, the block's own share is the required time of
+its path less your 510 ps, not the nominal 470 ps.
 
 =========================  ==================================  ==========================
 figure                     value                               run
 =========================  ==================================  ==========================
 outside the block, budget  510 ps (set_input_delay)            --
-inside the block, SS       411.4 ps against a budget of        signoff_b, exception check
-                           417.9 ps, slack 6.5 ps
+inside the block, SS       340.5 ps against a budget of        signoff_d, exception check
+                           440.9 ps, slack 100.5 ps
 =========================  ==================================  ==========================
 
 The measured figure comes from the exception check (flow/exceptions.tcl) on
-signoff_b's final database and extracted wires.
+signoff_d's final database and extracted wires (release 1.0, signoff_b:
+411.4 ps against 417.9 ps).
 
 Scan
 ----
@@ -275,7 +284,7 @@ chain   clock     flops  scan_out against the bit shifted in
 7       cfg_clk   75     inverted
 ======  ========  =====  ===================================
 
-The lengths come from the scan chain file of signoff_b
+The lengths come from the scan chain file of signoff_d
 (build/flow/scan_chains.json), which also lists every flop in shift order.
 The scan flops have only a QN output, so a chain inverts once at every flop,
 and a chain of odd length returns the inverse of its input. scan_en fans out
@@ -288,14 +297,14 @@ Power and IR drop
 =================================================  ================================  =========
 figure                                             value                             run
 =================================================  ================================  =========
-power at TT, workload run (152,648 ns)             86.63 mW                          signoff_b
-clock network                                      11.40 mW                          signoff_b
-registers                                          20.18 mW                          signoff_b
-logic                                              14.53 mW                          signoff_b
-SRAMs                                              40.51 mW                          signoff_b
-leakage (included above)                           1.06 mW                           signoff_b
-static IR drop at TT, VDD                          0.90% (6.27 mV of 0.7 V)          signoff_b
-static IR drop at TT, VSS                          0.90% (6.30 mV of 0.7 V)          signoff_b
+power at TT, workload run (152,648 ns)             85.95 mW                          signoff_d
+clock network                                      11.44 mW                          signoff_d
+registers                                          20.21 mW                          signoff_d
+logic                                              13.78 mW                          signoff_d
+SRAMs                                              40.51 mW                          signoff_d
+leakage (included above)                           1.06 mW                           signoff_d
+static IR drop at TT, VDD                          0.71% (4.97 mV of 0.7 V)          signoff_d
+static IR drop at TT, VSS                          0.62% (4.31 mV of 0.7 V)          signoff_d
 =================================================  ================================  =========
 
 The block's share of the IR drop is 3% of each rail, from its M7 pins to the

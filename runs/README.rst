@@ -46,6 +46,10 @@ cts_f        ec0bf7e  cts      -0.5       -0.5         +9.6    --        --   23
 place_h      ec0bf7e  place    +3.1       0            --      --        --   232.0 x 165.8 um  release_1_1.rst
 cts_g        ec0bf7e  cts      -0.5       -0.9         +8.9    --        --   232.0 x 165.8 um  release_1_1.rst
 grt_f        ec0bf7e  groute   +41.6 (d)  0            +10.1   0         --   232.0 x 165.8 um  release_1_1.rst
+route_e      ec0bf7e  route    +8.3       0            +8.3    0         0    232.0 x 165.8 um  release_1_1.rst
+eco_e        ec0bf7e  eco      +8.3       0            +8.3    --        0    232.0 x 165.8 um  release_1_1.rst
+signoff_d    ec0bf7e  signoff  +8.3       0            +8.3    --        0    232.0 x 165.8 um  release_1_1.rst
+release_1.1  ec0bf7e  signoff  +8.3       0            +8.3    --        0    232.0 x 165.8 um  release_1_1.rst
 ===========  =======  =======  =========  ===========  ======  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -75,7 +79,11 @@ correlation.rst. cts_e and grt_e are the flow of commit d5adfe9 through
 global routing, not yet routed. cts_f is the clock-tree stage of commit
 68da7cf on the same stitched database. place_h, cts_g, grt_f and the rows
 after them are the stages of run signoff_d, one make signoff RECORD=1 from an
-empty build folder on the flow of commit 95ccb7a.
+empty build folder on the flow of commit 95ccb7a; route_e's figures are the
+flow's own extraction, read at the start of the ECO, which changed nothing.
+signoff_d is release 1.1 (release_1.1), and runs/signoff_d_excerpt.txt holds
+excerpts of its log and sign-off report.
 
 place.png is the layout picture of place_e, place_units.png that of place_g
-coloured by unit, and final.png that of eco_c (fill left out).
+coloured by unit, final.png that of eco_c (release 1.0) and final_1_1.png
+that of signoff_d's final database (release 1.1), fill left out.

@@ -273,3 +273,110 @@ group brought toward the mean. The power needs the clock network back below
 its LVT figure, for example with LVT leaf buffers under an SLVT trunk and
 smaller delay buffers than the tree builder's BUFx24, since the hold buffers
 now cost only 0.09 mW.
+
+Release run: signoff_d
+----------------------
+
+Run signoff_d is one ``make signoff RECORD=1`` in a fresh clone with an
+empty build folder. It started on commit 68da7cf and the clone was moved to
+95ccb7a before the clock-tree stage began; the two commits differ in
+flow/cts.tcl alone (LVT leaf buffers), so every stage ran the files of
+95ccb7a. Synthesis, floorplan, placement and the scan stitch came out as in
+signoff_c: the clock gates started from the same places and the flow's
+figures at placement were the same (place_h). make took 12,473 s in all and
+ended with exit 0. The sign-off ended::
+
+    SIGNOFF PASS fulmar_rzf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check was not applicable because the clone stood outside the
+project's folder; ``signoff lock`` on the project's checkout passed. The
+project's own checks after it all passed: check-final, clock-report,
+buffer-report, check-exceptions, check-views, cells, scan-shift (all eight
+chains of the final netlist, 1,052 s) and four-state. Excerpts are in
+runs/signoff_d_excerpt.txt.
+
+=====================================  =====================  =====================  =====================
+figure (sign-off unless noted)         1.0, signoff_b         1.1 first, signoff_c   1.1, signoff_d
+=====================================  =====================  =====================  =====================
+verdict                                SIGNOFF PASS           FAIL (port skew, SS)   SIGNOFF PASS
+setup slack, SS                        +6.4 ps                +8.0 ps                +8.3 ps
+hold slack, SS / TT / FF               +21.9 / +15.3 / +8.12  +33.4 / +16.9 / +8.15  +19.5 / +16.1 / +8.34
+core_clk mean arrival, SS / TT / FF    400.3 / 305.4 / 251.1  343.7 / 271.5 / 233.5  315.4 / 247.7 / 211.5
+core_clk skew                          91.6 ps                94.4 ps                59.9 ps
+port-register skew, SS / TT / FF       23.5 ps (SS)           56.0 ps (SS)           33.0 / 29.6 / 28.5 ps
+clock-pin slew at TT                   33.5 ps                30.5 ps                33.6 ps
+delay and hold buffers (buffer rep.)   18,931                 1,518                  821
+placed cells                           135,718                118,349                117,662
+utilization                            58.8%                  55.3%                  55.2%
+power at TT                            86.63 mW               87.21 mW               85.95 mW
+clock network power                    11.40 mW               12.67 mW               11.44 mW
+combinational power                    14.53 mW               13.84 mW               13.78 mW
+delay and hold buffers' power (a)      0.82 mW, 5.6%          0.09 mW, 0.6%          0.04 mW, 0.3%
+wout_ready: delay, budget, slack       411.4, 417.9, +6.5     404.1, 425.0, +20.9    340.5, 440.9, +100.5
+wire length                            569,205 um             --                     561,629 um
+detailed route                         2,053 to 4,011 s       3,539 s, 39.9 GB       3,442 s, 39.4 GB
+=====================================  =====================  =====================  =====================
+
+(a) off the clock tree, and its share of the combinational power, from the
+sign-off's power table (make buffer-report).
+
+Buffers by origin in signoff_d: 42 pin delays and 593 hold buffers in the
+clock-tree stage, 164 hold buffers in the global-route stage and 22 delay
+buffers of the tree builder (BUFx24, 0.41 mW of clock power). In the
+clock-tree stage 40 scan and SRAM inputs got delay at the pin, and hold
+repair then found 291 endpoints below its margin on placement estimates
+with the widened derates (signoff_c: 476 pin delays, 832 hold buffers).
+
+Clock gate groups at SS from make clock-report (its own reading: late
+arrival with the mode's derates, so its means sit above the sign-off's):
+
+===================================  ======  =========================  =========================
+group                                sinks   signoff_c min/mean/max     signoff_d min/mean/max
+===================================  ======  =========================  =========================
+ungated (every port register)        1,871   362.0 / 387.9 / 437.0      320.0 / 358.0 / 374.2
+lane 0                               1,382   337.2 / 353.4 / 368.6      324.4 / 353.6 / 374.0
+lane 1                               1,381   350.3 / 357.2 / 361.8      311.5 / 319.2 / 324.5
+lane 2                               1,381   360.7 / 370.8 / 378.5      319.3 / 331.4 / 339.2
+lane 3                               1,381   345.8 / 356.2 / 361.4      310.2 / 321.9 / 326.7
+reciprocal                           271     358.3 / 363.0 / 365.6      326.7 / 332.0 / 334.6
+sequencer                            66      426.3 / 428.0 / 429.6      361.9 / 363.7 / 365.2
+tree                                 1,123   372.2 / 377.5 / 383.3      326.8 / 331.8 / 338.1
+update                               6,362   356.9 / 366.8 / 383.8      326.7 / 338.8 / 356.9
+===================================  ======  =========================  =========================
+
+The SRAM clock pins arrive at 240.0 to 271.3 ps at SS in signoff_d. The
+clock network is 11.44 mW, 13.3% of the power at TT (signoff_c: 12.67 mW,
+14.5%).
+
+wout_ready still passes three BUFx2 of hold delay on the port net ahead of
+the port buffer (signoff_c: six); the short paths hang on their own buffer,
+and the enable fanout is driven by BUFx8 cells. The slack grew mostly
+because the delay inside the block fell by 63.6 ps, with the enable
+fanout driven by BUFx8 cells instead of a BUFx2 on 40 loads (95 ps at SS in
+signoff_c) and three hold buffers fewer, and because the budget grew by
+15.9 ps, in part because the skid buffer's registers now arrive 19.7 ps
+before the reference register (make check-exceptions: 318.8 ps against
+338.5 ps), against 29 ps in signoff_c.
+
+The flow's own extraction at the end of the final stage read setup +8.3 ps
+at SS and hold +8.3 ps at FF; the sign-off read +8.3 ps and +8.34 ps. The
+RC scale of the global route (0.75 C, 0.82 R) and the 8 ps hold margin were
+not changed for this run.
+
+Stage times (s): synth 387, floorplan 21, power 113, scan 4, global_place
+480, place 173, stitch 190, cts 870, global_route 1,480, route 3,442 (39.4 GB
+at the pinned thread count), eco 313, final 327, gds 23, views 609, signoff
+2,289, check-final 88, clock-report 244, buffer-report 10, check-exceptions
+295, check-views 2, cells 7, scan-shift 1,052, four-state 45.
+
+Goals of 1.1, measured in signoff_d: SIGNOFF PASS with every own script,
+821 delay and hold buffers (at most 4,000), mean arrival 315.4 ps at SS (at
+most 330), skew 59.9 ps (at most 70), port registers within the bar at SS,
+TT and FF, setup +8.3 ps (at least +6.4), hold +8.34 ps at FF (at least
++8.1) and wout_ready +100.5 ps (over +6.4) are met. Power, 85.95 mW against
+84.0 mW, is missed after three attempts (section Power trials): signoff_c's
+SLVT network with 18,000 fewer buffers (87.21 mW), signoff_d's LVT leaves
+under the SLVT trunk with the gates at their sinks (85.95 mW), and the
+clock-tree-stage trials of smaller trunk and delay buffers and power
+recovery (about 0.7 mW more between them, not routed). The SRAMs and
+registers take 60.7 mW of the 85.95 mW, which the RTL and the workload set.

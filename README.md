@@ -7,90 +7,111 @@ four conjugate-gradient iterations per layer, without forming an inverse. It
 is hardened on ASAP7 as one flat block at 983.04 MHz (SS, 0.63 V, 100 C), with
 four complex MAC lanes and seven SRAM macros.
 
-**Release 1.0 is signed off.** One `make signoff RECORD=1` from an empty
-build folder (run signoff_b) ended `SIGNOFF PASS fulmar_rzf: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record` after 3,634 s
-of sign-off, with every timing, layout and function check at its limit, and
-the project's own checks after it, which all passed (see below).
+**Release 1.1 is signed off.** One `make signoff RECORD=1` from an empty
+build folder on commit 95ccb7a (run signoff_d) ended `SIGNOFF PASS
+fulmar_rzf: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults, record` after 2,289 s of sign-off, and the project's own
+checks after it all passed (see below). It meets every goal of release 1.1
+but power. The lock check was not applicable in that run because its
+checkout stood outside the project's folder; `signoff lock` on this checkout
+passes.
 
 ## Releases
 
 | release | commit | flow and RTL | sign-off | status |
 |---|---|---|---|---|
 | 1.0 | 446db15 | flow of b6e69ef, RTL ec0bf7e | signoff_b; release run release_1.0: `SIGNOFF PASS fulmar_rzf: 29 passed` (3,062 s, runs/signoff.rst) | released, signed off |
-| 1.1 | not yet | flow after 4754c05, RTL ec0bf7e | first run signoff_c: `SIGNOFF FAIL`, one port register 56.0 ps from the mean against 50.9 ps (runs/release_1_1.rst) | in work, not signed off |
+| 1.1 | 95ccb7a | flow of 95ccb7a, RTL ec0bf7e | signoff_d: `SIGNOFF PASS fulmar_rzf: 27 passed` (2,289 s, runs/release_1_1.rst); first run signoff_c failed on one port register's skew | released, signed off; power goal missed |
 
-To rebuild release 1.0, check out commit 446db15 (tagged release-1.0 where
-the tag is present) and run `make signoff RECORD=1` with an empty build
-folder. Its figures below come from that commit.
+To rebuild a release, check out its commit (tagged release-1.0 and
+release-1.1 where the tags are present) and run `make signoff RECORD=1` with
+an empty build folder. The commits after 95ccb7a change no input of a flow
+stage, so the current commit rebuilds release 1.1 too; they add records,
+documents and a shared module of two report scripts (flow/power_table.py),
+whose reports were run again on signoff_d's data and came out the same.
+Run signoff_d started on commit 68da7cf and moved to 95ccb7a before its
+clock-tree stage; the two differ in flow/cts.tcl alone, so every stage ran
+the files of 95ccb7a.
 
 Release 1.1 keeps the RTL, the outline, the pins, the SRAM places and the
-bench of 1.0 and changes the implementation from the clock trees on. Its
-goals, each to be measured in one `make signoff RECORD=1` from an empty build
-folder, against 1.0 and the first 1.1 run:
+bench of 1.0 and changes the implementation from the clock trees on: scan
+chains ordered along the built trees, each register clock gate placed at its
+sinks before the tree is built, SRAM gates and late groups moved up the tree,
+one pass of leaf trimming toward the mean, an SLVT trunk with LVT leaf
+buffers, hold repaired with widened clock derates, and wout_ready's short
+paths behind their own buffer (runs/release_1_1.rst). Its goals, each
+measured in one `make signoff RECORD=1` from an empty build folder:
 
-| goal | 1.0 (signoff_b) | 1.1 first run (signoff_c) | status |
-|---|---|---|---|
-| SIGNOFF PASS and every own script | pass | FAIL: port-register skew at SS 56.0 ps (u_seq.ctl_count[4]); every own script passed | missed |
-| delay and hold buffers at most 4,000 | 18,931 | 1,518 | met in signoff_c |
-| core_clk mean arrival at SS at most 330 ps | 400.3 ps | 343.7 ps (TT 271.5, FF 233.5) | missed |
-| core_clk skew at most 70 ps | 91.6 ps | 94.4 ps | missed |
-| power at TT at most 84.0 mW | 86.63 mW | 87.21 mW (clock 12.67, combinational 13.84) | missed |
-| setup slack at SS at least +6.4 ps | +6.4 ps | +8.0 ps | met in signoff_c |
-| hold slack at every corner at least +8.1 ps | +8.12 ps (FF) | +8.15 ps (FF) | met in signoff_c |
-| wout_ready slack to the skid buffer over +6.4 ps | +6.5 ps | +20.9 ps (404.1 ps against 425.0 ps) | met in signoff_c |
+| goal | 1.0 (signoff_b) | 1.1 first run (signoff_c) | 1.1 (signoff_d) | status |
+|---|---|---|---|---|
+| SIGNOFF PASS and every own script | pass | FAIL: port-register skew at SS 56.0 ps; own scripts passed | SIGNOFF PASS; every own script passed | met |
+| delay and hold buffers at most 4,000 | 18,931 | 1,518 | 821 | met |
+| core_clk mean arrival at SS at most 330 ps | 400.3 ps | 343.7 ps | 315.4 ps (TT 247.7, FF 211.5) | met |
+| core_clk skew at most 70 ps | 91.6 ps | 94.4 ps | 59.9 ps | met |
+| port registers within 50.9 ps of the mean at SS, TT and FF | 23.5 ps (SS) | 56.0 ps (SS) | 33.0, 29.6, 28.5 ps | met |
+| power at TT at most 84.0 mW | 86.63 mW | 87.21 mW | 85.95 mW (clock 11.44, combinational 13.78) | missed, three attempts |
+| setup slack at SS at least +6.4 ps | +6.4 ps | +8.0 ps | +8.3 ps | met |
+| hold slack at every corner at least +8.1 ps | +8.12 ps (FF) | +8.15 ps (FF) | +19.5 / +16.1 / +8.34 ps at SS / TT / FF | met |
+| wout_ready slack to the skid buffer over +6.4 ps | +6.5 ps | +20.9 ps | +100.5 ps (340.5 ps against 440.9 ps) | met |
 
-signoff_c ran the flow of commit 4754c05 from release 1.0's stitched
-database, not from an empty folder, so it is the first of the attempts and
-not the run that counts. The flow of the commit after it adds the changes
-that follow from signoff_c (runs/release_1_1.rst, section "What the next
-run changes"), which have been run through the clock-tree stage only.
+Power stays 1.9 mW over its goal. Of signoff_d's 85.95 mW at TT, the SRAMs
+take 40.51 mW and the registers 20.21 mW, which the implementation cannot
+change with the RTL fixed; the goal needs the clock network and the
+combinational logic together at 23.3 mW, against 25.2 mW. The three
+attempts: signoff_c (hold buffers cut from 18,931 to 1,518, SLVT clock
+network: 87.21 mW), signoff_d (LVT leaf buffers under the SLVT trunk, gates at
+their sinks: 85.95 mW), and three clock-tree-stage trials (tree_m, BUFx12 in
+place of 92 BUFx24 trunk and delay buffers: -0.65 mW on the clock network at
+default activity; power recovery by repair_timing: -0.4% of the
+combinational power at default activity), not routed (runs/release_1_1.rst,
+section Power trials).
 
-<img src="runs/final.png" width="800" alt="routed layout">
+<img src="runs/final_1_1.png" width="800" alt="routed layout">
 
-The picture shows the routed design of run route_c with the ECO of run
-eco_c, without its fill: channel SRAMs on the west and east edges, the three
+The picture shows the final database of run signoff_d (release 1.1), without
+its fill: channel SRAMs on the west and east edges, the three
 vector SRAMs in the centre column, flops in green, buffers in yellow, the M7
 supply pins as blue lines and the north-east keep-out in red.
-runs/place_units.png shows the placement coloured by unit.
+runs/final.png is the same view of release 1.0 (route_c with the ECO of run
+eco_c), and runs/place_units.png shows the placement coloured by unit.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, listed in
-[runs/README.rst](runs/README.rst). The table is that of release 1.0: its
-flow and sign-off figures come from run signoff_b, one `make signoff
-RECORD=1` from an empty build folder on the flow of commit b6e69ef (RTL
-frozen at ec0bf7e). The wout_ready row is the exception check of this
-commit, which takes its budget from the timed path, run on signoff_b's
-database.
+[runs/README.rst](runs/README.rst). The table is that of release 1.1: its
+flow and sign-off figures come from run signoff_d, one `make signoff
+RECORD=1` from an empty build folder on the flow of commit 95ccb7a (RTL
+frozen at ec0bf7e), and the own checks from the same run. Release 1.0's
+table is in runs/signoff.rst.
 
 | target | required | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, func | 1017.2 ps, setup slack >= 0 | +6.4 ps (wout_ready to u_wout.wout_data[4]); +148.7 ps at TT, +224.4 ps at FF | met | signoff_b |
-| hold, SS, TT and FF, both modes | >= 0 | +21.9 ps at SS, +15.3 ps at TT, +8.1 ps at FF | met | signoff_b |
-| cfg clock | 4069.0 ps | met | met | signoff_b |
-| port-register skew | ASAP7 bar of the sign-off (50.9 ps) | 23.5 ps (core_clk, SS) | met | signoff_b |
-| clock-pin slew at TT | 60 ps | 33.5 ps, 0 of 15,293 pins over | met | signoff_b |
-| slew, capacitance | Liberty (320 ps, 23.04 fF) | 0 pins over; worst 314.2 ps and 16.4 fF at SS | met | signoff_b |
-| latency, wout_ready high | 150,000 / LANES = 37,500 cycles | 37,024 cycles, LANES = 4 | met | signoff_b bench |
-| bit-exact weights | every beat | 13 of 13 on RTL, 18 of 18 on the synthesized and final netlists | met | signoff_b bench, gatesim |
-| mutants | 85% of all, 70% of control | 29 of 30 (one proved equivalent), 17 of 20 | met | signoff_b |
-| coverage | 90% lines and branches | 99.9% lines, 99.5% branches | met | signoff_b |
-| equivalence (synthesis and RTL), crossings, structure | pass | pass | met | signoff_b |
-| routing on M1 to M7 | no violation, open or short | 0, 0, 0; nothing above M7 | met | signoff_b |
-| DRC, LVS | clean | clean (the DRC deck ran on 82 of the die's 408 windows) | met | signoff_b |
-| static IR drop | 3% per rail | VDD 0.90%, VSS 0.90% | met (estimate, abstract SRAMs) | signoff_b |
-| power | reported | 86.63 mW at TT on the workload run | -- | signoff_b |
-| outline (locked goal) | die_area_um2 at most 38,460 | 38,458.3 (231.984 x 165.780 um), 53.8% at the floorplan | met | signoff_b |
-| keep-out, pin edges, macro orientation | as specified | pass | met | make check-final, signoff_b |
-| SLVT share | at most 25% of cells | 0.6% (857 of 135,718) | met | make check-final, signoff_b |
-| scan | eight chains, 0 to 6 on core_clk, 7 on cfg_clk | 2,174 flops on each of chains 0 to 6, 75 on chain 7 | met (shift simulation of the final netlist passes on every chain, 1,401 s) | make check-final, make scan-shift, signoff_b |
-| control outputs after reset | never X | no X in the four-state simulation of the final netlist | met | make four-state, signoff_b |
-| no exception on broadcast, freeze and enable nets | single-cycle on core_clk | every path timed single-cycle with no exception in both modes: broadcast 128 endpoints, freeze 3, clock-gate enables 15, output-register enables 69 | met | make check-exceptions, signoff_b |
-| wout_ready inside the block | within the required time of its path | 411.4 ps against 417.9 ps to u_wout.wout_data[4] (slack 6.5 ps at SS), one load on the port net | met | make check-exceptions, signoff_b |
-| clock latency and skew | reported | mean core_clk arrival 400.3 ps at SS, 305.4 ps at TT, 251.1 ps at FF; skew 91.6 ps | -- | signoff_b |
-| placed cells | about 50,000 (estimate) | 135,718 cells, 58.8% of the core | see below | signoff_b |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | met | signoff_b |
+| core clock at SS, func | 1017.2 ps, setup slack >= 0 | +8.3 ps (u_update.upd_state[4] to u_update.o_p[19]); +212.5 ps at TT, +273.9 ps at FF | met | signoff_d |
+| hold, SS, TT and FF, both modes | >= 0 | +19.5 ps at SS, +16.1 ps at TT, +8.3 ps at FF | met | signoff_d |
+| cfg clock | 4069.0 ps | met | met | signoff_d |
+| port-register skew | ASAP7 bar of the sign-off (50.9 ps) | 33.0 ps at SS, 29.6 ps at TT, 28.5 ps at FF (core_clk) | met | signoff_d |
+| clock-pin slew at TT | 60 ps | 33.6 ps, 0 of 15,293 pins over | met | signoff_d |
+| slew, capacitance | Liberty (320 ps, 23.04 fF) | 0 pins over; worst 314.3 ps at SS and 18.7 fF at FF | met | signoff_d |
+| latency, wout_ready high | 150,000 / LANES = 37,500 cycles | 37,024 cycles, LANES = 4 | met | signoff_d bench |
+| bit-exact weights | every beat | 13 of 13 on RTL, 18 of 18 on the synthesized and final netlists | met | signoff_d bench, gatesim |
+| mutants | 85% of all, 70% of control | 29 of 30 (one proved equivalent), 17 of 20 | met | signoff_d |
+| coverage | 90% lines and branches | 99.9% lines, 99.5% branches | met | signoff_d |
+| equivalence (synthesis and RTL), crossings, structure | pass | pass | met | signoff_d |
+| routing on M1 to M7 | no violation, open or short | 0, 0, 0; nothing above M7 | met | signoff_d |
+| DRC, LVS | clean | clean (the DRC deck ran on 82 of the die's 408 windows) | met | signoff_d |
+| static IR drop | 3% per rail | VDD 0.71%, VSS 0.62% | met (estimate, abstract SRAMs) | signoff_d |
+| power | reported; release 1.1 goal 84.0 mW | 85.95 mW at TT on the workload run (clock 11.44, registers 20.21, combinational 13.78, SRAMs 40.51) | goal missed | signoff_d |
+| outline (locked goal) | die_area_um2 at most 38,460 | 38,458.3 (231.984 x 165.780 um), 53.8% at the floorplan | met | signoff_d |
+| keep-out, pin edges, macro orientation | as specified | pass | met | make check-final, signoff_d |
+| SLVT share | at most 25% of cells | 0.9% (1,053 of 117,662) | met | make check-final, signoff_d |
+| scan | eight chains, 0 to 6 on core_clk, 7 on cfg_clk | 2,174 flops on each of chains 0 to 6, 75 on chain 7, ordered along the clock trees | met (shift simulation of the final netlist passes on every chain) | make check-final, make scan-shift, signoff_d |
+| control outputs after reset | never X | no X in the four-state simulation of the final netlist | met | make four-state, signoff_d |
+| no exception on broadcast, freeze and enable nets | single-cycle on core_clk | every path timed single-cycle with no exception in both modes: broadcast 128 endpoints, freeze 3, clock-gate enables 15, output-register enables 69 | met | make check-exceptions, signoff_d |
+| wout_ready inside the block | within the required time of its path | 340.5 ps against 440.9 ps to u_wout.wout_data[4] (slack 100.5 ps at SS), one load on the port net | met | make check-exceptions, signoff_d |
+| clock latency and skew | reported; release 1.1 goals 330 ps and 70 ps | mean core_clk arrival 315.4 ps at SS, 247.7 ps at TT, 211.5 ps at FF; skew 59.9 ps | met | signoff_d |
+| delay and hold buffers | release 1.1 goal at most 4,000 | 821 (42 pin delays, 757 hold buffers, 22 tree delay buffers) | met | make buffer-report, signoff_d |
+| placed cells | about 50,000 (estimate) | 117,662 cells, 55.2% of the core | see below | signoff_d |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | met | signoff_d |
 
 The planned size of about 50,000 placed cells was an estimate. Four full-size
 lanes, the update unit and the ports synthesize to about 117,700 cells with
@@ -118,8 +139,13 @@ Closed:
 - constraints for the func and shift modes; the flow from synthesis through
   scan stitching, clock trees, routing, the timing ECO, the GDS and the
   hand-off views; `make signoff` from an empty build folder;
-- the sign-off: SIGNOFF PASS in run signoff_b, every check passed or not
-  applicable (runs/signoff.rst, runs/closure.rst);
+- the sign-off: SIGNOFF PASS for release 1.0 in run signoff_b
+  (runs/signoff.rst, runs/closure.rst) and for release 1.1 in run signoff_d
+  (runs/release_1_1.rst), every check passed or not applicable;
+- release 1.1: scan chains ordered along the clock trees, the clock gates
+  placed at their sinks, delay and hold buffers from 18,931 to 821, the mean
+  arrival at SS from 400.3 to 315.4 ps and the skew from 91.6 to 59.9 ps,
+  wout_ready's slack from +6.5 to +100.5 ps (runs/release_1_1.rst);
 - the project's own checks on the final netlist and database: check-final,
   clock-report (SS, TT and FF, by clock gate, with the clock network's
   power), buffer-report, check-exceptions, check-views (which fails on any
@@ -136,23 +162,24 @@ Open, none of which the sign-off judges:
   (run eco_b, runs/eco.rst), so a routed database that missed hold on
   extracted wires would need a new routing run;
 - the DRC deck ran on a random 82 of the die's 408 windows;
-- release 1.1 is not signed off: its first run missed the port-register
-  skew on the sequencer's group, the mean arrival (343.7 ps against 330),
-  the skew (94.4 ps against 70) and the power (87.21 mW against 84.0), and
-  wout_ready's hold delay still sits on the port net; the ten clock-tree
-  trials and their causes are in runs/release_1_1.rst;
+- release 1.1's power goal: 85.95 mW at TT against 84.0 mW, after three
+  attempts (see the goals above); the SRAMs and registers take 60.7 mW that
+  the implementation cannot change with the RTL fixed;
+- wout_ready's hold delay still sits on the port net: three BUFx2 ahead of
+  the port buffer in signoff_d (six in signoff_c), because with the clock
+  derates widened for hold repair the skid buffer's enable paths miss hold
+  too, and an input port shares no clock path with its registers;
 - only the R0 orientation was built and checked, and the abstract declares
   no SYMMETRY; a chip that places its own macro in the keep-out must allow
   that overlap (doc/integration.rst, runs/abstract_keepout.rst);
 - mutant survivors 19, 97, 102 and 109 are argued out of reach of the ports,
   not proved (runs/mutants.rst);
-- CI time: `make ci` now runs the function sign-off beside the flow. On a
-  clean clone with an empty HOME it passed in 1,492 s (1,428 s after the unit
-  tests), part of it beside the release run, against an aim of 1,200 s; the
-  flow to global placement and its early sign-off set that time;
-- repeated code that was left as it is: the power-table reading of
-  flow/buffer_report.py and flow/clock_report.py, and the chain record that
-  flow/scan_order.tcl and flow/stitch.tcl both write.
+- CI time: `make ci` runs the function sign-off beside the flow; its last
+  pass took 1,252 s against an aim of 1,200 s; the flow to global placement
+  and its early sign-off set that time;
+- repeated code that was left as it is: the chain record that
+  flow/scan_order.tcl and flow/stitch.tcl both write (the two stages'
+  inputs, so a change reruns the flow from the scan stitch).
 
 ## Using the repository
 
@@ -170,7 +197,8 @@ It runs the model self-check and the unit tests, then
 beside the flow from synthesis to global placement with its checks and
 `signoff run --early` on the placed database.
 
-The full sign-off, which takes about five hours and runs outside CI:
+The full sign-off, which takes about three and a half hours (12,473 s in
+run signoff_d) and runs outside CI:
 
     make signoff            # RECORD=1 also renews runs/signoff.csv
 

@@ -57,9 +57,11 @@ hold delay stays off the net that feeds the skid buffer's 69 enables.
 
 In signoff_c this did not keep the delay off the shared net. The hold
 repair still put six BUFx2 on the port net ahead of the port buffer and one
-after it, because the enable paths miss hold too once the clock derates are
-widened: an input port shares no clock path with its registers, so it gets
-the full 3% of the capture clock. The enables are still driven by a BUFx2
+after it. This record first put that down to the enable paths missing hold
+too once the clock derates are widened; trial ready_a (section Release run)
+later found the worst hold endpoint behind the port to be the short path to
+u_wout.wout_valid, which the stage had not moved behind the branch buffer,
+so that reading was not borne out. The enables are still driven by a BUFx2
 with 40 loads (95 ps). The slack grew all the same, because the skid
 buffer's registers now sit 29 ps ahead of the reference register instead of
 36 ps (make check-exceptions on the final database):
@@ -357,6 +359,17 @@ signoff_c) and three hold buffers fewer, and because the budget grew by
 15.9 ps, in part because the skid buffer's registers now arrive 19.7 ps
 before the reference register (make check-exceptions: 318.8 ps against
 338.5 ps), against 29 ps in signoff_c.
+
+A trial on signoff_d's clock-tree database (ready_a, placement estimates)
+took the three buffers off the port net and timed hold from wout_ready. The
+worst endpoint is the short path to u_wout.wout_valid both ways: with the
+buffers 37.0 ps at FF (22.6 ps with the derates widened for repair), without
+them 10.6 ps (-3.8 ps widened). So the delay serves the short path, which
+already has its own branch buffer, and repair put it ahead of the port
+buffer because nothing kept it off the shared net. The next flow change is
+to mark the port net and the port buffer's output dont_touch during hold
+repair, so that the delay lands behind wout_ready_short_paths; it has not
+been run.
 
 The flow's own extraction at the end of the final stage read setup +8.3 ps
 at SS and hold +8.3 ps at FF; the sign-off read +8.3 ps and +8.34 ps. The

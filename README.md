@@ -166,9 +166,11 @@ Open, none of which the sign-off judges:
   attempts (see the goals above); the SRAMs and registers take 60.7 mW that
   the implementation cannot change with the RTL fixed;
 - wout_ready's hold delay still sits on the port net: three BUFx2 ahead of
-  the port buffer in signoff_d (six in signoff_c), because with the clock
-  derates widened for hold repair the skid buffer's enable paths miss hold
-  too, and an input port shares no clock path with its registers;
+  the port buffer in signoff_d (six in signoff_c), because hold repair
+  placed the short path's delay (to u_wout.wout_valid) ahead of the
+  port buffer, where nothing kept it off the shared net; a trial (ready_a,
+  runs/release_1_1.rst) shows the delay serves that short path alone, and
+  the fix, dont_touch on the shared nets during hold repair, is not yet run;
 - only the R0 orientation was built and checked, and the abstract declares
   no SYMMETRY; a chip that places its own macro in the keep-out must allow
   that overlap (doc/integration.rst, runs/abstract_keepout.rst);

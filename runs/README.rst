@@ -50,6 +50,8 @@ route_e      ec0bf7e  route    +8.3       0            +8.3    0         0    23
 eco_e        ec0bf7e  eco      +8.3       0            +8.3    --        0    232.0 x 165.8 um  release_1_1.rst
 signoff_d    ec0bf7e  signoff  +8.3       0            +8.3    --        0    232.0 x 165.8 um  release_1_1.rst
 release_1.1  ec0bf7e  signoff  +8.3       0            +8.3    --        0    232.0 x 165.8 um  release_1_1.rst
+cts_h        ec0bf7e  cts      -0.5       -0.9         +8.9    --        --   232.0 x 165.8 um  release_1_1.rst
+grt_g        ec0bf7e  groute   +41.6 (d)  0            +10.1   0         --   232.0 x 165.8 um  release_1_1.rst
 ===========  =======  =======  =========  ===========  ======  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -82,7 +84,9 @@ after them are the stages of run signoff_d, one make signoff RECORD=1 from an
 empty build folder on the flow of commit 95ccb7a; route_e's figures are the
 flow's own extraction, read at the start of the ECO, which changed nothing.
 signoff_d is release 1.1 (release_1.1), and runs/signoff_d_excerpt.txt holds
-excerpts of its log and sign-off report.
+excerpts of its log and sign-off report. cts_h and grt_g are the flow after
+the release (hold delay kept off wout_ready's shared nets) on signoff_d's
+stitched database, through global routing only.
 
 place.png is the layout picture of place_e, place_units.png that of place_g
 coloured by unit, final.png that of eco_c (release 1.0) and final_1_1.png

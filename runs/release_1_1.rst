@@ -368,8 +368,19 @@ them 10.6 ps (-3.8 ps widened). So the delay serves the short path, which
 already has its own branch buffer, and repair put it ahead of the port
 buffer because nothing kept it off the shared net. The next flow change is
 to mark the port net and the port buffer's output dont_touch during hold
-repair, so that the delay lands behind wout_ready_short_paths; it has not
-been run.
+repair, so that the delay lands behind them.
+
+That change (flow/hold.tcl, keep_ready_nets_clear, around both hold
+repairs) ran after the release on signoff_d's stitched database through
+global routing (runs cts_h and grt_g). The port net now drives the port
+buffer alone and the port buffer's output drives the branch buffer, the
+OA21 and the NOR2 of the short path to wout_valid, with no hold buffer on
+either net; the short path's two hold buffers sit behind the NOR2. The
+clock-tree stage inserted 598 hold buffers (signoff_d: 593), the global
+route 164 (164), and the global route ended at setup +41.6 ps at SS and hold
++10.1 ps at FF, as grt_f; setup at TT rose from +205.2 to +242.3 ps after
+the clock-tree stage, where the port path had been the worst. It has not
+been routed or signed off, so release 1.1 keeps the three buffers.
 
 The flow's own extraction at the end of the final stage read setup +8.3 ps
 at SS and hold +8.3 ps at FF; the sign-off read +8.3 ps and +8.34 ps. The

@@ -25,10 +25,14 @@ passes.
 
 To rebuild a release, check out its commit (tagged release-1.0 and
 release-1.1 where the tags are present) and run `make signoff RECORD=1` with
-an empty build folder. The commits after 95ccb7a change no input of a flow
-stage, so the current commit rebuilds release 1.1 too; they add records,
-documents and a shared module of two report scripts (flow/power_table.py),
-whose reports were run again on signoff_d's data and came out the same.
+an empty build folder. The commits after 95ccb7a add records, documents
+and a shared module of two report scripts (flow/power_table.py), whose
+reports were run again on signoff_d's data and came out the same, and one
+flow change after the release: hold repair in the clock-tree and
+global-route stages keeps its delay off wout_ready's shared nets (runs cts_h
+and grt_g, run through global routing only). The current commit therefore
+reruns the flow from the clock-tree stage and is not signed off; release
+1.1 is rebuilt from 95ccb7a.
 Run signoff_d started on commit 68da7cf and moved to 95ccb7a before its
 clock-tree stage; the two differ in flow/cts.tcl alone, so every stage ran
 the files of 95ccb7a.
@@ -165,12 +169,14 @@ Open, none of which the sign-off judges:
 - release 1.1's power goal: 85.95 mW at TT against 84.0 mW, after three
   attempts (see the goals above); the SRAMs and registers take 60.7 mW that
   the implementation cannot change with the RTL fixed;
-- wout_ready's hold delay still sits on the port net: three BUFx2 ahead of
-  the port buffer in signoff_d (six in signoff_c), because hold repair
-  placed the short path's delay (to u_wout.wout_valid) ahead of the
-  port buffer, where nothing kept it off the shared net; a trial (ready_a,
-  runs/release_1_1.rst) shows the delay serves that short path alone, and
-  the fix, dont_touch on the shared nets during hold repair, is not yet run;
+- wout_ready's hold delay sits on the port net in release 1.1: three BUFx2
+  ahead of the port buffer in signoff_d (six in signoff_c), because hold
+  repair placed the short path's delay (to u_wout.wout_valid) ahead of the
+  port buffer; trial ready_a showed the delay serves that short path alone.
+  The flow after the release keeps repair off the port net and the port
+  buffer's output (runs cts_h and grt_g: no delay on either, setup and hold
+  as in signoff_d at global routing), but it has not been routed or signed
+  off (runs/release_1_1.rst);
 - only the R0 orientation was built and checked, and the abstract declares
   no SYMMETRY; a chip that places its own macro in the keep-out must allow
   that overlap (doc/integration.rst, runs/abstract_keepout.rst);

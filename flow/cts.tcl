@@ -56,8 +56,8 @@ puts "cts: $sized clock gates sized to ICGx5 SLVT"
 detailed_placement
 
 # Place each register gate where its subtree starts, at the median of its
-# sinks. Global placement left them near their enable logic, up to 116 um
-# from their sinks' median (lane 0's at the die's north-west corner, its registers
+# sinks. Global placement left them near their enable logic, up to 110 um
+# from their sinks (lane 0's at the die's north-west corner, its registers
 # around the centre), and each gate's long output net then delayed its group,
 # to which the tree builder delayed every other branch too: on signoff_c's
 # stitched database the mean arrival at SS fell from 368.9 to 332.2 ps on
@@ -265,9 +265,7 @@ add_pin_delays $hold_margin cts
 detailed_placement
 global_connect
 estimate_parasitics -placement
-keep_ready_nets_clear 1
 repair_timing -hold -hold_margin $hold_margin -verbose
-keep_ready_nets_clear 0
 hold_clock_derate 0.0
 
 # Size up the buffers that fan wout_ready out to the skid buffer's enables.

@@ -47,9 +47,7 @@ global_route -end_incremental -congestion_report_file build/flow/reports/congest
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 hold_clock_derate $::env(HOLD_CLOCK_DERATE)
-keep_ready_nets_clear 1
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
-keep_ready_nets_clear 0
 hold_clock_derate 0.0
 global_route -start_incremental
 detailed_placement

@@ -61,20 +61,3 @@ proc hold_clock_derate {extra} {
     set_timing_derate -late -clock $type [expr {1.05 + $extra}]
   }
 }
-
-# Keep hold delay off the nets that wout_ready shares with the skid buffer's
-# enables: the port net and its port buffer's output. Repair then puts the
-# short paths' delay behind them. on is 1 before hold repair, 0 after it.
-proc keep_ready_nets_clear {on} {
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm wout_ready] getNet]
-  set nets [list $port_net]
-  foreach iterm [$port_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set output [[$iterm getInst] findITerm Y]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-  }
-  if {[llength $nets] != 2} { error "keep_ready_nets_clear: wout_ready reaches [llength $nets] nets, not its port net and one port buffer's output" }
-  foreach net $nets { $net setDoNotTouch $on }
-  if {$on} { puts "hold: no delay on [join [lmap net $nets {$net getName}] { and }]" }
-}

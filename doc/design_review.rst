@@ -7,7 +7,9 @@ the specification carries its fix. The last column names the test or run that
 covers it. R1 to R9 come from the first review of the plan, S1 and S2 from
 the second, and V1 to V5 from the review of the plan for release 1.1 (scan
 order after the clock trees, shorter clock trees, hold delay off the
-wout_ready net, abstract keep-out).
+wout_ready net, abstract keep-out). E1 to E5 come from the review of the plan
+for release 1.2, the SATURATION register made as a functional ECO on
+release 1.1's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +168,61 @@ wout_ready net, abstract keep-out).
        and the plan's figures were corrected.
      - make check-exceptions and check-exceptions-bad-input (case
        ready_input_delay)
+   * - E1
+     - A clamp flag registered with the narrowing register's load condition
+       keeps its value until that point loads again. A job whose last weight
+       clamps N6 leaves the lane's flag at 1, so SATURATION sets again two or
+       three edges after a SUBBANDS write for a job that clamps nothing. The
+       flag also has no reset, so a core reset fails the same way.
+     - serious
+     - Each clamp reaches the register block as a one-cycle event, formed
+       from the load condition and the unit's clock being on at that edge,
+       and every new register has a synchronous reset.
+     - bench on the patched RTL (a job that clamps nothing after one that
+       clamped, a core reset with flags set); gatesim of the ECO's netlist
+       from random start states
+   * - E2
+     - Routing only the new nets and the nets that gain a pin is the rule of
+       run eco_b, which left 234 shorts and spacing errors against untouched
+       wires after 64 passes. The taps put about 400 changed nets into the
+       densest logic.
+     - serious
+     - The cause of eco_b's shorts is found first, and the routing method is
+       proven by a trial route on release 1.1's database before the ECO
+       relies on it. The frozen table does not freeze wires.
+     - trial route (runs/saturation_route_trial.rst); routing check of the
+       ECO's sign-off
+   * - E3
+     - A subband that clamps N1 early in its computation finishes after a
+       SUBBANDS write and is counted under the new job. The write has cleared
+       bit 0, so a read after STATUS shows it completed misses its clamp, and
+       the bench had no expected value for the case.
+     - moderate
+     - The promise covers subbands whose first beat is taken after the last
+       SUBBANDS write. For a subband in flight at the write the order is
+       free, and the bench accepts any value from the new job's own clamps
+       up to those plus the in-flight subband's.
+     - bench on the patched RTL (SUBBANDS write while a clamping subband is
+       in flight)
+   * - E4
+     - The first flag register placed beside the narrowing register would sit
+       on the lane's gated clock in the patch, while the ECO hangs every new
+       flop on the ungated tree. With ready low the gated clock skips an edge
+       at which the ECO's flop still loads, so the netlist and the RTL differ
+       and equivalence fails.
+     - serious
+     - The patch gives each new register exactly the clock and enable that
+       the ECO builds: the ungated clock, and an enable formed from the load
+       condition and the unit's clock being on.
+     - equiv and rtl checks of the ECO's sign-off; bench freeze runs on the
+       patched RTL
+   * - E5
+     - A read of 0x000C loads core_rdata from its default arm, 0. After the
+       ECO core_rdata[5:0] loads SATURATION, so no released register can be
+       said to keep its function. Moving the entry into reg_rdata on cfg_clk
+       would add a crossing that the configuration does not list.
+     - moderate
+     - core_rdata[5:0] is named as the one released register whose function
+       changes, and the read path stays through it, under the listed
+       qualified crossing.
+     - crossings check of the ECO's sign-off; bench reads of 0x000C

@@ -117,6 +117,45 @@ add cells need rerouting, and a rerouting ECO (run eco_b) left 234 shorts
 that the router never cleared (runs/eco.rst). The final views are written
 from the ECO's database.
 
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 adds the SATURATION register to release 1.1's routed database
+without rebuilding it. The RTL, testbench, model and vector change is the
+patch eco/saturation.patch, which make applies to a copy of the sources in
+build/saturation/src. The released rtl/, tb/ and base flow are untouched, so
+make still rebuilds release 1.1's database, and the ECO starts from that
+database (build/flow/final.odb).
+
+The new logic is taken from the patched RTL. Its three new modules
+(rzf_lane_clamp, rzf_update_clamp and rzf_saturation) are synthesized on
+their own inside a wrapper whose inputs are existing nets of release 1.1,
+found by query (flow/saturation_taps.tcl):
+
+- the QN nets of the registers that feed each narrowing (the rounded high
+  bits and rounding carries in the lanes, both roundings of s, x, p and r in
+  the update unit) and of the registers that form their loads;
+- the enable of each unit's clock gate, which tells whether its clock runs at
+  the next edge;
+- the nearest copy of the core reset in its buffer tree;
+- the register block's held request (hold_we, hold_addr), its crossing
+  registers and the old D input of core_rdata[5:0].
+
+flow/saturation_logic.py writes the wrapper with each inverted tap turned
+back, and flow/saturation_logic.tcl maps it to the LVT cells at SS with the
+base synthesis's ABC script and target. Each flop keeps the name that the
+full synthesis of the patched RTL gives its register, so that the
+equivalence check pairs them by name. The read data is changed by ORing the
+new entry into the old D input of core_rdata[5:0], whose default arm gives 0
+for a read of 0x000C.
+
+The estimate, written before the first ECO run, is about 360 added cells:
+311 from the synthesis of the new logic (18 flops, 293 gates) and up to 50
+hold buffers on the new paths. The taps add about 400 loads to existing nets,
+and the new nets and the nets that gain a pin, about 720 in all, are routed
+again. The new flops are scan flops on the ungated core_clk tree and join the
+nearest scan chain.
+
 Closure
 -------
 

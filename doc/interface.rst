@@ -3,9 +3,9 @@ fulmar-rzf interface
 
 You load a subband's channel estimate on channel-in, one word of two channel
 elements a beat, and read its 1,024 weights on weight-out, two weights a beat.
-You set λ and start a job of N subbands through the register port. This
-document gives every port, beat order, handshake and register, and the outcome
-wherever two events can meet.
+You set λ, start a job of N subbands and read which narrowing points have
+saturated through the register port. This document gives every port, beat
+order, handshake and register, and the outcome wherever two events can meet.
 
 Ports
 -----
@@ -111,16 +111,17 @@ A request takes about eight cfg_clk cycles.
 Register map
 ~~~~~~~~~~~~
 
-===========  ========  ======  ============  ============================================================
-address      name      access  reset         fields
-===========  ========  ======  ============  ============================================================
-0x0000       LAMBDA    RW      0             15:0 λ (U2.14); 31:16 read as 0
-0x0004       SUBBANDS  RW      0             15:0 N; writing starts a job of N subbands; 31:16 read as 0
-0x0008       STATUS    RO      0             15:0 remaining, 30:16 completed, 31 busy
-===========  ========  ======  ============  ============================================================
+===========  ==========  ======  ============  ============================================================
+address      name        access  reset         fields
+===========  ==========  ======  ============  ============================================================
+0x0000       LAMBDA      RW      0             15:0 λ (U2.14); 31:16 read as 0
+0x0004       SUBBANDS    RW      0             15:0 N; writing starts a job of N subbands; 31:16 read as 0
+0x0008       STATUS      RO      0             15:0 remaining, 30:16 completed, 31 busy
+0x000C       SATURATION  RO      0             5:0 clamp flags, bit n-1 for narrowing point Nn; 31:6 read as 0
+===========  ==========  ======  ============  ============================================================
 
 Every other address reads 0 and ignores writes, and is acknowledged like the
-others. Writes to STATUS are ignored.
+others. Writes to STATUS and SATURATION are ignored.
 
 - remaining is the number of subbands of the job whose first beat has not
   been taken. Writing SUBBANDS sets it to N.
@@ -132,11 +133,32 @@ others. Writes to STATUS are ignored.
 λ is bound to a subband at the edge at which its beat 511 is taken, and that
 subband uses it throughout.
 
+SATURATION
+~~~~~~~~~~
+
+SATURATION tells you whether any result has been clipped since the last
+write to SUBBANDS or the last core reset. Bit n-1 is set when narrowing point
+Nn (N1 to N6 in the specification, section Narrowing points) clamps either
+part of any element of any subband. A clamp is a rounded value outside the
+target's range. A rounded value that lands exactly on the range's end is not
+a clamp. The bits are sticky. A write to SUBBANDS clears them at the core
+edge at which the write takes effect, and a core reset clears them. A cfg
+reset leaves them as they are.
+
+A bit is set within four core_clk cycles of its clamp, whatever wout_ready
+does. Take a subband whose first channel beat is taken after the last write
+to SUBBANDS. Once a read of STATUS counts it as completed, every read of
+SATURATION requested after that read sees every clamp of that subband.
+
+SATURATION exists from release 1.2. Before it, 0x000C was an unused address
+and read 0, so software that probed it will now see the flags.
+
 Events that meet
 ~~~~~~~~~~~~~~~~
 
 A register write takes effect at one core_clk edge between its request and
-its acknowledge. A read samples STATUS at one such edge.
+its acknowledge. A read samples its register at one such edge. A subband is
+in flight from its first channel beat to its last weight beat.
 
 ==============================================  ================================================================
 events                                          outcome
@@ -152,6 +174,11 @@ SUBBANDS write and a last weight beat at one    completed is 0 after that edge
 edge
 SUBBANDS write of 0                             no further subband starts; one already loading completes
 STATUS read and a change at one edge            the value before the edge is read
+SUBBANDS write and a clamp at one edge          the clamp is kept, and its bit is set after that edge
+SATURATION read and a bit setting at one edge   the value before the edge is read
+subband in flight at a SUBBANDS write           its clamps may or may not appear in SATURATION after the write;
+                                                the order is free
+core reset with SATURATION bits set             SATURATION reads 0 once the reset has taken effect
 ==============================================  ================================================================
 
 Resets
@@ -168,8 +195,9 @@ crossing is cleared by the cfg reset.
 reset          minimum length          what it does alone
 =============  ======================  ==========================================================================
 core_rst_n     8 core_clk cycles       stops and clears the computation, the job, channel-in, weight-out and the
-                                       skid buffer; sets LAMBDA, SUBBANDS and STATUS to 0; chin_ready and
-                                       wout_valid are low from the third or fourth edge after the pin falls
+                                       skid buffer; sets LAMBDA, SUBBANDS, STATUS and SATURATION to 0;
+                                       chin_ready and wout_valid are low from the third or fourth edge after
+                                       the pin falls
 cfg_rst_n      4 cfg_clk cycles        abandons a register request in flight; reg_ack is low from the third or
                                        fourth edge after the pin falls; the core domain's registers are unchanged
 =============  ======================  ==========================================================================

@@ -140,6 +140,69 @@ reference model, but it is no longer the zero-forcing solution. The reference
 model counts every saturation and compares its weights with a floating-point
 solve of the same four CG iterations.
 
+Clamps
+~~~~~~
+
+A narrowing point clamps when its rounded value lies outside the target's
+range. A rounded value exactly on the range's end is not a clamp. The
+SATURATION register records which points have clamped (interface
+specification, section SATURATION). The reference model counts the clamps of
+each point for every subband and reports them as the same bits, bit n-1 for
+Nn, and the vectors carry these bits for each subband.
+
+Every point can be clamped by a legal input (H in Q1.11 per part, λ in
+U2.14), so no bound rules one out. The table gives, per part, the bound that
+the formats allow before narrowing, and the kind of input that clamps each
+point, with a subband of the vectors that does.
+
+====  ===========  ==================================================================  ========================
+id    bound        inputs that clamp it                                                 vector subband
+====  ===========  ==================================================================  ========================
+N1    64           layers whose rows are aligned at high amplitude, so that q sums     saturation 0 and 4,
+                   them in phase; never in iteration 0                                 corner_c 0
+N2    264          q near its limits in both parts on most antennas, against a         saturation 0, corner_c 0
+                   full-scale row; in practice only after N1 has clamped
+N3    34           a small eigenvalue of A, as for a weak channel at a small λ         saturation 2 (alone)
+N4    4,098        a residual that grows over the first iterations, as for a few       saturation 3
+                   layers with equal rows and λ well below their power
+N5    34           β near or above 1, as for a zero channel at λ = 0                   corner_a 0
+N6    64           a large x along the rows, as for layers that share one row at a     saturation 5, corner_c 1
+                   small λ
+====  ===========  ==================================================================  ========================
+
+The bounds follow from the formats. Each part of H lies in [-1, 1), and p, r, x
+and q lie in [-2, 2), so N1 and N6 sum 16 products of at most 4, and N2 sums
+64 products of at most 4 plus λp below 8. α and β are below 16 and s lies in
+[-256, 256), so N3 and N5 are below 2 + 16 x 2 and N4 below 2 + 16 x 256.
+
+N1 cannot clamp in iteration 0, where p = e_k and q[a] = conj(H[k][a]) has
+parts within [-1, 1]. N2 is the only point whose bound is close to its range
+(256). Its real part from H q is at most 2^36 - 2^20 at 2^-28, below the
+2^36 - 2^17 that rounds past the range, so it clamps only with the help of
+λp. Its imaginary part reaches 2^36 when H = -1 - j and q = -2 - 2j on all
+64 antennas, which rounds to 2^18 and clamps at λ = 0. Either way the lane
+sum must average more than 3.87 of its largest 4 per antenna, so N2 clamps
+only when q sits at or near its limits. In the vectors N2 never clamps
+without N1.
+
+Examples of each kind:
+
+- N3: with every part of H at ±4 LSB and λ = 0.25, A is close to 0.25 I and
+  x of iteration 0 is 4 e_k, twice the range of Q2.14. r and p stay small, so
+  N3 is the only point that clamps.
+- N4: with five layers of constant real rows at ±1 on every antenna and λ
+  just below 4, CG's residual grows over the first iterations until parts
+  of r leave Q2.14.
+- N5: with H = 0 and λ = 0, d is 0 and α is 0, so r stays e_k, β is 1 and p
+  doubles to 2.0 in iteration 0.
+- N6: with five layers that share one row of ±0.5 and λ = 16 LSB, A is
+  nearly singular, x reaches its limits (N3 and N4 clamp too) and H^H x
+  passes 2 on some weights.
+
+No point clamps for random channels of 0.125 rms per part with λ from 0.05,
+which the vectors workload, stalls and lambda_pair cover. The vector
+generator stops with an error if one of their subbands clamps.
+
 Units
 -----
 
@@ -155,7 +218,8 @@ reciprocal          ``rzf_recip``     R and the quotient for α and β
 sequencer           ``rzf_seq``       slots, phases, lane control, update windows and subband start
 channel-in          ``rzf_chin``      channel-in port, job count and channel SRAM write scheduling
 weight-out          ``rzf_wout``      weight assembly, skid buffer, output port and the registered ready
-registers           ``rzf_regs``      register port on cfg_clk and its crossing into core_clk
+registers           ``rzf_regs``      register port on cfg_clk and its crossing into core_clk, and the
+                                      SATURATION flags (``rzf_saturation``)
 ==================  ================  ==================================================================
 
 SRAMs, clock gates and synchronizers sit behind the wrappers
@@ -351,6 +415,8 @@ w_data                    out   32     narrowed w_k[a], {imag, real}
 wr_valid                  in    1      channel write into the lane's write buffer
 wr_addr, wr_data          in    8, 48  word address ({half, word}) and data
 wr_done                   out   1      one write left the buffer, qualified
+clamp_store               out   1      N1 clamped at the edge before, qualified (one core cycle)
+clamp_weight              out   1      N6 clamped at the edge before, qualified (one core cycle)
 ========================  ====  =====  =============================================================
 
 In phase 1 and mapping, count c means local antenna c / 16 and layer c mod 16.
@@ -370,6 +436,11 @@ exactly ``RECIP_LATENCY`` cycles after start. It is not started with D = 0.
 
 ``rzf_update`` takes the tree's s pairs, the sequencer's window and broadcast
 requests and the bound λ, and drives the broadcast element to every lane.
+It reports the clamps of N2 to N5 as clamp_s, clamp_x, clamp_r and clamp_p,
+each high for one core cycle after the edge at which the unit's clock loads
+a clamped value. The lanes report N1 and N6 the same way, from
+``rzf_lane_clamp``, and ``rzf_update_clamp`` does it for the update unit.
+Both sit on the ungated core clock, so a freeze never holds an event.
 
 Channel-in, weight-out and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -52,6 +52,7 @@ signoff_d    ec0bf7e  signoff  +8.3       0            +8.3    --        0    23
 release_1.1  ec0bf7e  signoff  +8.3       0            +8.3    --        0    232.0 x 165.8 um  release_1_1.rst
 cts_h        ec0bf7e  cts      -0.5       -0.9         +8.9    --        --   232.0 x 165.8 um  release_1_1.rst
 grt_g        ec0bf7e  groute   +41.6 (d)  0            +10.1   0         --   232.0 x 165.8 um  release_1_1.rst
+base_1_2     ec0bf7e  signoff  +8.3       0            +8.3    --        0    232.0 x 165.8 um  release_1_2.rst
 ===========  =======  =======  =========  ===========  ======  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -86,7 +87,11 @@ flow's own extraction, read at the start of the ECO, which changed nothing.
 signoff_d is release 1.1 (release_1.1), and runs/signoff_d_excerpt.txt holds
 excerpts of its log and sign-off report. cts_h and grt_g are the flow after
 the release (hold delay kept off wout_ready's shared nets) on signoff_d's
-stitched database, through global routing only.
+stitched database, through global routing only. base_1_2 is the sign-off of
+the base configuration at the base of release 1.2 (commit ab535e0, which took
+that change out of the base flow again), without --record, on the database
+that make at that commit finds up to date; runs/base_1_2_excerpt.txt holds its
+log.
 
 place.png is the layout picture of place_e, place_units.png that of place_g
 coloured by unit, final.png that of eco_c (release 1.0) and final_1_1.png

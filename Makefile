@@ -22,7 +22,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 STAGE_SETTINGS := flow/config.mk flow/tech.tcl $(CONSTRAINTS)
 
-.PHONY: ci test-units signoff-function all synth units floorplan power scan global_place place stitch cts global_route route eco final signoff picture-final picture-units check check-global-place check-bad-input picture \
+.PHONY: ci test-units signoff-function signoff-function-saturation all synth units floorplan power scan global_place place stitch cts global_route route eco final signoff picture-final picture-units check check-global-place check-bad-input picture \
         ci-flow signoff-early clean-flow FORCE
 all: place check picture
 
@@ -185,19 +185,67 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/route.mk
 
 final: $(BUILD)/final.gds
 
-# Full sign-off on the routed design, then the project's own checks; every
-# part runs, and the target fails if any part fails. RECORD=1 renews
+# Full sign-off of both configurations, release 1.1 and its SATURATION ECO
+# (release 1.2), from whatever the build folder holds; every part runs, and
+# the target fails if any part fails. RECORD=1 renews the rows of both in
 # runs/signoff.csv. The views and own checks run in make's own sessions, so
 # that each reads its targets afresh.
-signoff: $(BUILD)/final.gds
+#
+# Release 1.1's flow runs first, with the patched RTL's synthesis beside its
+# own, since every ECO stage starts from release 1.1's final database. Then
+# release 1.1's views, sign-off and own checks run in the background beside
+# the ECO's stages, sign-off, views and own checks. Release 1.1's own checks
+# are kept, since at signoff_d's stage times that branch takes no longer than
+# the ECO's, which routes as well.
+#
+# Cores: while the ECO stage routes on SAT_THREADS (8), release 1.1's views
+# take 4 and its sign-off SIGNOFF_CORES (6), which keeps the machine near 15
+# cores. The ECO routes one box at a time, at 10 to 12 GB a box, so release
+# 1.1's sign-off fits beside it. The two sign-off runs share the machine
+# later on, also at SIGNOFF_CORES each.
+SIGNOFF_CORES ?= 6
+signoff:
+	@mkdir -p $(LOGS) $(SAT_LOGS)
+	@status=0; start=$$(date +%s); \
+	echo "signoff: release 1.1's flow and the patched RTL's synthesis, started $$(date +%T)"; \
+	$(MAKE) --no-print-directory saturation-synth > $(SAT_LOGS)/signoff_synth.log 2>&1 & synth_pid=$$!; \
+	$(MAKE) --no-print-directory $(BUILD)/final.gds || status=1; \
+	wait $$synth_pid || { tail -20 $(SAT_LOGS)/signoff_synth.log; echo "signoff: the patched RTL's synthesis failed"; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "signoff: no database to sign off, stopped after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
+	echo "signoff: release 1.1's sign-off in the background (log $(LOGS)/signoff_base.log), the ECO's stages, started $$(date +%T)"; \
+	$(MAKE) --no-print-directory signoff-base SIGNOFF_CORES=$(SIGNOFF_CORES) > $(LOGS)/signoff_base.log 2>&1 & base_pid=$$!; \
+	$(MAKE) --no-print-directory signoff-saturation SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
+	wait $$base_pid || status=1; \
+	cat $(LOGS)/signoff_base.log; \
+	$(MAKE) --no-print-directory saturation-lef || status=1; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# Release 1.1: views, sign-off and own checks on its built database
+signoff-base:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-views || status=1; \
-	/usr/bin/time -f "stage signoff: %e s elapsed" signoff run signoff/fulmar_rzf.toml $(if $(RECORD),--record) \
-	  2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	/usr/bin/time -f "stage signoff: %e s elapsed" signoff run signoff/fulmar_rzf.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) \
+	  $(if $(RECORD),--record) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory signoff-own-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-views signoff-own-checks
+# The ECO: its stages, then its sign-off beside its views and the own checks
+# that need no power table, then the clock and buffer reports, which read the
+# sign-off's. Only the first step builds, so that no two make sessions renew
+# one digest at the same time.
+SAT_EARLY_CHECKS = $(filter-out clock-report buffer-report,$(OWN_CHECKS))
+signoff-saturation:
+	@status=0; \
+	$(MAKE) --no-print-directory saturation-synth saturation-final || { echo "signoff: the ECO's stages failed"; exit 1; }; \
+	$(MAKE) --no-print-directory saturation-signoff > $(SAT_LOGS)/signoff_run.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory saturation-views || status=1; \
+	$(MAKE) --no-print-directory saturation-own-checks SAT_OWN_CHECKS="$(SAT_EARLY_CHECKS)" || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(SAT_LOGS)/signoff_run.log; \
+	$(MAKE) --no-print-directory saturation-own-checks SAT_OWN_CHECKS="clock-report buffer-report" || status=1; \
+	exit $$status
+
+.PHONY: signoff-views signoff-own-checks signoff-base signoff-saturation
 signoff-views: $(if $(wildcard flow/views.mk),views)
 
 OWN_CHECKS := check-final clock-report buffer-report check-exceptions check-views cells scan-shift four-state
@@ -280,12 +328,21 @@ signoff-function:
 	signoff run signoff/fulmar_rzf.toml --only lock,design,bench,mutants,coverage --out build/signoff-function 2>&1 \
 	  | tee build/signoff-function.log
 
+# The same for the ECO's configuration, on the patched copy
+signoff-function-saturation: saturation-source
+	signoff run signoff/fulmar_rzf_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-function-eco 2>&1 \
+	  | tee build/signoff-function-eco.log
+
 # Continuous integration, the README's test command: the function sign-off
-# runs beside the flow, and its log follows once both have ended
+# of each configuration, one after the other, runs beside the flow, and their
+# log follows once both have ended
 ci: test-units
 	@mkdir -p build
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory signoff-function > build/ci-signoff-function.log 2>&1 & function_pid=$$!; \
+	( function_status=0; \
+	  $(MAKE) --no-print-directory signoff-function || function_status=1; \
+	  $(MAKE) --no-print-directory signoff-function-saturation || function_status=1; \
+	  exit $$function_status ) > build/ci-signoff-function.log 2>&1 & function_pid=$$!; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	wait $$function_pid || status=1; \
 	cat build/ci-signoff-function.log; \
@@ -462,3 +519,6 @@ cells-bad-input: $(CELL_MODELS)
 	@grep -q "FAIL ICGx5_ASAP7_75t_L GCLK" $(NETSIM)/cells_bad_input.log || \
 	  { echo "cells-bad-input: the self-test failed, but not on the broken clock gate"; exit 1; }
 	@echo "cells-bad-input: the self-test failed on the broken clock gate, as it must"
+
+# Release 1.2, the SATURATION ECO on release 1.1's final database
+include flow/saturation.mk

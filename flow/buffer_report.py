@@ -13,6 +13,7 @@ from power_table import TableError, finish, read_power
 DECLARATION = re.compile(r"^(input|output|inout|wire|tri|supply0|supply1|assign)\b")
 INSTANCE = re.compile(r"^([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", re.S)
 PIN_DELAY = re.compile(r"^(\w+?)_hold_buffer_\d+$")
+SATURATION_HOLD = re.compile(r"^saturation_eco_hold_\d+$")
 REPAIR_HOLD = re.compile(r"^hold\d+$")
 TREE_DELAY = re.compile(r"^delaybuf_\d+_")
 DELAY_CELL = re.compile(r"^(HB|DLY)")
@@ -93,6 +94,8 @@ def origin(name, cell, stages):
     if match:
         tag = match.group(1)
         return f"pin delays, {STAGE_NAMES.get(tag, tag + ' stage')} ({tag}_hold_buffer_*)", False
+    if SATURATION_HOLD.match(name):
+        return "SATURATION ECO hold buffers (saturation_eco_hold_*)", False
     if REPAIR_HOLD.match(name):
         stage = stages.get(name)
         where = STAGE_NAMES.get(stage, f"{stage} stage") if stage else "after the last stage listed"

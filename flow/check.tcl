@@ -308,7 +308,17 @@ dict for {name layers} $routed_layers {
 check "nothing drawn above M7" [expr {[llength $high] == 0}] \
   "[llength $high] found [lrange [lsort -unique $high] 0 5], [dict size $routed_layers] routed nets read"
 
-# Scan: every synthesized flop is an SDFH with SE driven
+# Scan: every synthesized flop is an SDFH with SE driven. An ECO adds flops
+# after the floorplan, so CHECK_SYNTH names the synthesis to count them in.
+if {[info exists ::env(CHECK_SYNTH)] && $::env(CHECK_SYNTH) ne ""} {
+  if {[catch {open $::env(CHECK_SYNTH)} handle]} {
+    puts "check: FAIL  $::env(CHECK_SYNTH) can't be read"
+    exit 1
+  }
+  set synthesized_flops [regexp -all -line {^\s*DFFHQNx[0-9]_ASAP7_75t_\w+\s} [read $handle]]
+  close $handle
+  puts "check: note  $synthesized_flops flops synthesized in $::env(CHECK_SYNTH)"
+}
 set plain 0
 set scan 0
 set floating 0

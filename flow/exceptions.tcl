@@ -134,6 +134,52 @@ set groups [list \
   gate_enable [list $freeze_clocks [lmap inst $gates { pin_of $inst ENA }]] \
   output_enable [list [list $ready_port] $output_data]]
 
+# Release 1.2's clamp and SATURATION registers, when asked for: each group
+# runs from the core_clk registers of its fan-in. The clear of SATURATION also
+# takes the held write address and enable from cfg_clk, a qualified crossing
+# that common.sdc bounds by a max delay, so those starts are counted apart.
+if {[info exists ::env(EXCEPTIONS_SATURATION)] && $::env(EXCEPTIONS_SATURATION) ne ""} {
+  set clamp_regs [found "clamp register (u_clamp.clamp_*)" \
+    [get_cells -quiet -regexp {(g_lane\[\d+\]\.u_lane|u_update)\.u_clamp\.clamp_\w+\$.*}]]
+  set saturation_regs [found "SATURATION register (u_regs.u_saturation.saturation)" \
+    [get_cells -quiet -regexp {u_regs\.u_saturation\.saturation\[\d+\]\$.*}]]
+  foreach inst [concat $clamp_regs $saturation_regs] {
+    note "new register [get_full_name $inst] ([get_property $inst ref_name])"
+  }
+
+  set core_clock_pins {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] { dict set core_clock_pins [get_full_name $pin] 1 }
+
+  # Clock pins of the core_clk registers that reach a set of pins
+  proc core_starts {group pins} {
+    set starts {}
+    set other {}
+    foreach pin [get_fanin -to $pins -flat -startpoints_only -trace_arcs all] {
+      if {[dict exists $::core_clock_pins [get_full_name $pin]]} {
+        lappend starts $pin
+      } else {
+        lappend other [get_full_name $pin]
+      }
+    }
+    if {[llength $other]} {
+      note "$group: [llength $other] starts off core_clk left to the crossing's max delay, first [lindex [lsort $other] 0]"
+    }
+    return $starts
+  }
+
+  if {[llength $clamp_regs] && [llength $saturation_regs]} {
+    set clamp_data [lmap inst $clamp_regs { pin_of $inst D }]
+    set saturation_data [lmap inst $saturation_regs { pin_of $inst D }]
+    set read_ends [found "register input behind SATURATION" [register_inputs [output_pins $saturation_regs]]]
+    note "[llength $clamp_regs] clamp registers, [llength $saturation_regs] SATURATION bits,\
+      [llength $read_ends] register inputs behind SATURATION"
+    lappend groups \
+      clamp [list [core_starts clamp $clamp_data] $clamp_data] \
+      saturation [list [core_starts saturation $saturation_data] $saturation_data] \
+      saturation_read [list [lmap inst $saturation_regs { pin_of $inst CLK }] $read_ends]
+  }
+}
+
 # The launch and capture clock times of a path, from its report
 proc clock_times {end} {
   sta::set_report_path_format full

@@ -9,16 +9,18 @@ VIEWS_THREADS ?= 4
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 EXCEPTIONS_SPEF ?= $(VIEWS_INPUT)/final.spef
 EXCEPTIONS_WORK ?= build/exceptions
+EXCEPTIONS_SATURATION ?=
 
 # Broadcast, freeze and enable nets of the final database, each mode in a
-# session of its own
+# session of its own. EXCEPTIONS_SATURATION=1 adds the groups of release
+# 1.2's clamp and SATURATION registers.
 check-exceptions:
 	@mkdir -p $(VIEWS_LOGS)
 	@status=0; \
 	for mode in func shift; do \
 	  echo "check-exceptions: mode $$mode, started $$(date +%T)"; \
 	  EXCEPTIONS_DB=$(VIEWS_INPUT)/final.odb EXCEPTIONS_MODE=$$mode EXCEPTIONS_SPEF=$(EXCEPTIONS_SPEF) \
-	    $(VIEWS_OPENROAD) flow/exceptions.tcl 2>&1 | tee $(VIEWS_LOGS)/exceptions_$$mode.log \
+	    EXCEPTIONS_SATURATION=$(EXCEPTIONS_SATURATION) $(VIEWS_OPENROAD) flow/exceptions.tcl 2>&1 | tee $(VIEWS_LOGS)/exceptions_$$mode.log \
 	    | grep --line-buffered "^exceptions:" || status=1; \
 	  if grep -E "WARNING STA-[0-9]+\].* not found" $(VIEWS_LOGS)/exceptions_$$mode.log; then \
 	    echo "check-exceptions: a name in the $$mode constraints matches nothing"; status=1; fi; \

@@ -1,0 +1,121 @@
+# fulmar_rzf: sign-off configuration of release 1.2, the SATURATION ECO on
+# release 1.1's routed database
+
+include = "signoff/fulmar_rzf.limits.toml"
+design = "build/saturation/design.json"
+patience = 4
+
+# The ECO's final database; an earlier stage can stand in for a partial run
+[vars]
+database = "build/saturation/final.odb"
+
+[files]
+synth = "build/saturation/1_synth.v"
+odb = "$database"
+gds = "build/saturation/final.gds"
+
+# Release 1.1's layout, which the ECO keeps
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.2 adds the SATURATION register as a functional ECO on release 1.1's final database, which keeps its ports, pins, outline and every placed cell"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM models with single-port write and read behaviour
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/saturation/src/tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/saturation/src/tb/models/fakeram7_256x32.v"]
+
+# Scan: every flop becomes its scan twin after synthesis, and the flow
+# stitches eight chains by placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps each flop for its scan twin and stitches the chains by placement after synthesis"
+
+# Resets: each is synchronized in its own domain before it acts. Shift mode
+# only shifts the chains, so the reset entry is for the func mode alone
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each asynchronous reset input enters a two-stage reset synchronizer in the domain that it resets"
+
+# Register access: request and acknowledge cross through synchronizers, and
+# the held address, data and read data are sampled only after them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cross_req", "u_regs.u_cfg_reset.u_sync.q"]
+reason = "the cfg_clk request toggle and the cfg_clk domain's reset state enter two-stage synchronizers in the core_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cross_ack"]
+reason = "the core_clk acknowledge toggle enters a two-stage synchronizer in the cfg_clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata"]
+reason = "write enable, address and data are held in cfg_clk from the request until its acknowledge, and core_clk samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data is held in core_clk from the acknowledge until the next request, and cfg_clk samples it only after the synchronized acknowledge"
+
+# Write data bits 31:16 have no register field behind them
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every register field lies in bits 15:0, and bits 31:16 of a write are ignored (interface specification, Register map)"
+
+# Goals of the ECO: setup at SS in both modes
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.005
+
+# Worst hold of both modes at SS, TT and FF
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+# Power at TT on the workload
+[[goal]]
+figure = "power_mw"
+max = 86.45
+
+# At most twice the plan's estimate of 360 added cells (implementation
+# guide, section Functional ECO of release 1.2)
+[[goal]]
+figure = "cells_added"
+max = 720
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5000

@@ -203,7 +203,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the model self-check and the unit tests, then
 `signoff run signoff/fulmar_rzf.toml --only lock,design,bench,mutants,coverage`
 beside the flow from synthesis to global placement with its checks and
-`signoff run --early` on the placed database.
+`signoff run --early` on the placed database. After release 1.1's function
+sign-off, the same branch applies eco/saturation.patch to a copy of the
+sources (`make saturation-source`) and runs the same checks of release
+1.2's configuration, signoff/fulmar_rzf_eco.toml.
 
 The full sign-off, which takes about three and a half hours (12,473 s in
 run signoff_d) and runs outside CI:

@@ -16,23 +16,35 @@ but power. The lock check was not applicable in that run because its
 checkout stood outside the project's folder; `signoff lock` on this checkout
 passes.
 
+**Release 1.2 is in progress and not built.** It adds one read-only
+register, SATURATION at 0x000C, which tells software which narrowing points
+have clamped (interface specification, section SATURATION). It is made as a
+functional ECO on release 1.1's routed database: rtl/, tb/ and the base flow
+stay as released, the RTL, bench, model and vector change is
+eco/saturation.patch, and the ECO's stages and sign-off configuration
+(signoff/fulmar_rzf_eco.toml) are in place. The patched design passes its
+function sign-off, but the ECO's routing stage has not yet produced a routed
+database, so nothing of release 1.2 is signed off (see What is closed and
+what is open).
+
 ## Releases
 
 | release | commit | flow and RTL | sign-off | status |
 |---|---|---|---|---|
 | 1.0 | 446db15 | flow of b6e69ef, RTL ec0bf7e | signoff_b; release run release_1.0: `SIGNOFF PASS fulmar_rzf: 29 passed` (3,062 s, runs/signoff.rst) | released, signed off |
 | 1.1 | 95ccb7a | flow of 95ccb7a, RTL ec0bf7e | signoff_d: `SIGNOFF PASS fulmar_rzf: 27 passed` (2,289 s, runs/release_1_1.rst); first run signoff_c failed on one port register's skew | released, signed off; power goal missed |
+| 1.2 | -- | release 1.1's database, ECO of eco/saturation.patch | not yet run | in progress |
 
 To rebuild a release, check out its commit (tagged release-1.0 and
 release-1.1 where the tags are present) and run `make signoff RECORD=1` with
-an empty build folder. The commits after 95ccb7a add records, documents
-and a shared module of two report scripts (flow/power_table.py), whose
-reports were run again on signoff_d's data and came out the same, and one
-flow change after the release: hold repair in the clock-tree and
-global-route stages keeps its delay off wout_ready's shared nets (runs cts_h
-and grt_g, run through global routing only). The current commit therefore
-reruns the flow from the clock-tree stage and is not signed off; release
-1.1 is rebuilt from 95ccb7a.
+an empty build folder. Release 1.1 is also rebuilt by the base flow of the
+current commit: the hold-repair change that followed the release (commit
+1e61a7f, runs cts_h and grt_g, through global routing only) was taken out of
+the base flow again in commit ab535e0, so every stage digest of run
+signoff_d matches, make finds that build up to date, and the base
+configuration signs it off again without --record (run base_1_2, `SIGNOFF
+PASS fulmar_rzf: 29 passed`, record 18 of 18 against signoff_d's figures,
+runs/release_1_2.rst).
 Run signoff_d started on commit 68da7cf and moved to 95ccb7a before its
 clock-tree stage; the two differ in flow/cts.tcl alone, so every stage ran
 the files of 95ccb7a.
@@ -69,6 +81,20 @@ place of 92 BUFx24 trunk and delay buffers: -0.65 mW on the clock network at
 default activity; power recovery by repair_timing: -0.4% of the
 combinational power at default activity), not routed (runs/release_1_1.rst,
 section Power trials).
+
+Release 1.2's goals, each to be measured in one `make signoff RECORD=1`
+from an empty build folder, which builds both databases and signs off both
+configurations. None is measured yet.
+
+| goal | 1.1 (signoff_d) | 1.2 | status |
+|---|---|---|---|
+| SIGNOFF PASS of the ECO's configuration (frozen check included) and of the base configuration, whose record check passes against signoff_d; every own script on the ECO's database | base: SIGNOFF PASS again at this commit (run base_1_2) | not run | open |
+| setup slack at SS at least +5.0 ps, both modes | +8.3 ps | not run | open |
+| hold slack at SS, TT and FF at least +6.0 ps, both modes | +8.34 ps (FF) | not run | open |
+| power at TT on the workload at most 86.45 mW | 85.95 mW | not run | open |
+| cells added at most 720 (twice the plan's estimate of 360, under 1,000); none of release 1.1's moved or removed | -- | 311 of logic before hold repair (synthesis of the new logic) | open |
+| nets routed again at most 5,000 | -- | not run | open |
+| the whole `make signoff` within five hours | 12,473 s (release 1.1 alone) | not run | open |
 
 <img src="runs/final_1_1.png" width="800" alt="routed layout">
 
@@ -159,12 +185,28 @@ Closed:
   records what a chip's placer reports there (runs/abstract_keepout.rst);
 - the integration guide (doc/integration.rst) and the implementation notes
   (doc/implementation.rst).
+- release 1.2's function: SATURATION in the interface specification and, for
+  each narrowing point, its bound and the inputs that clamp it (all six can
+  be clamped); eco/saturation.patch with the RTL, the bench (SATURATION read
+  after every job of every run, and the run saturation), the model's report
+  of clamped points and the vectors; on the patched copy the ECO
+  configuration's design, bench, coverage and mutants pass (bench 14 of 14,
+  99.9% of lines and 99.5% of branches, mutants 29 of 30 and 17 of 20);
+- release 1.2's ECO logic, found and mapped by query on release 1.1's
+  database (311 cells), the make stages from the patch to the sign-off of
+  both configurations, and CI running both function sign-offs;
+- the cause of eco_b's shorts: a second detailed_route call in the same
+  session keeps the first call's routes in the router's memory as shapes of
+  no net (runs/saturation_route_trial.rst).
 
 Open, none of which the sign-off judges:
-- the ECO stage can only swap cells for their twins: an ECO that adds cells
-  and reroutes their nets left 234 shorts that the router never cleared
-  (run eco_b, runs/eco.rst), so a routed database that missed hold on
-  extracted wires would need a new routing run;
+- release 1.2 is not built: the ECO stage routes its changed nets box by
+  box, each in a new router session with the nets near them free to move,
+  and the first box took about 20 minutes a try and had not converged when
+  this commit was made; the timing ECO of release 1.1 still only swaps cells;
+- the bench of release 1.2 cannot isolate the imaginary-part flags of N3, N4
+  and N5, never lands a rounded value exactly on a range's end, and checks
+  the four-cycle promise only loosely (runs/release_1_2.rst);
 - the DRC deck ran on a random 82 of the die's 408 windows;
 - release 1.1's power goal: 85.95 mW at TT against 84.0 mW, after three
   attempts (see the goals above); the SRAMs and registers take 60.7 mW that
@@ -173,18 +215,20 @@ Open, none of which the sign-off judges:
   ahead of the port buffer in signoff_d (six in signoff_c), because hold
   repair placed the short path's delay (to u_wout.wout_valid) ahead of the
   port buffer; trial ready_a showed the delay serves that short path alone.
-  The flow after the release keeps repair off the port net and the port
-  buffer's output (runs cts_h and grt_g: no delay on either, setup and hold
-  as in signoff_d at global routing), but it has not been routed or signed
-  off (runs/release_1_1.rst);
+  Commit 1e61a7f kept repair off the port net and the port buffer's output
+  (runs cts_h and grt_g: no delay on either, setup and hold as in signoff_d
+  at global routing). It was taken out of the base flow again so that the
+  base rebuilds release 1.1 for the ECO, and waits for the next full release
+  (runs/release_1_1.rst);
 - only the R0 orientation was built and checked, and the abstract declares
   no SYMMETRY; a chip that places its own macro in the keep-out must allow
   that overlap (doc/integration.rst, runs/abstract_keepout.rst);
 - mutant survivors 19, 97, 102 and 109 are argued out of reach of the ports,
   not proved (runs/mutants.rst);
-- CI time: `make ci` runs the function sign-off beside the flow; its last
-  pass took 1,252 s against an aim of 1,200 s; the flow to global placement
-  and its early sign-off set that time;
+- CI time: `make ci` runs the function sign-off of both configurations, one
+  after the other, beside the flow; a clean run of this commit beside a
+  routing job took 1,455 s against an aim of 1,200 s, set by the flow to
+  global placement (1,403 s there; the last landing's CI took 1,261 s);
 - repeated code that was left as it is: the chain record that
   flow/scan_order.tcl and flow/stitch.tcl both write (the two stages'
   inputs, so a change reruns the flow from the scan stitch).
@@ -208,16 +252,24 @@ sign-off, the same branch applies eco/saturation.patch to a copy of the
 sources (`make saturation-source`) and runs the same checks of release
 1.2's configuration, signoff/fulmar_rzf_eco.toml.
 
-The full sign-off, which takes about three and a half hours (12,473 s in
-run signoff_d) and runs outside CI:
+The full sign-off runs outside CI. Release 1.1 alone took about three and a
+half hours (12,473 s in run signoff_d); with release 1.2's ECO beside it the
+run is planned within five hours and has not been measured:
 
     make signoff            # RECORD=1 also renews runs/signoff.csv
 
-It builds every stage from the RTL to the GDS and the hand-off views
-(`make views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF
-per corner and flat SDC per mode in build/views/), runs
-`signoff run signoff/fulmar_rzf.toml` in full (both modes at SS, TT and FF,
-the block timed flat), and then the project's own checks:
+It builds every stage of release 1.1 from the RTL to the GDS and the
+hand-off views (`make views`: GDS, LEF abstract, Liberty at SS, TT and FF,
+netlist, SPEF per corner and flat SDC per mode in build/views/), with the
+full synthesis of the patched RTL beside it. Then release 1.1's views,
+`signoff run signoff/fulmar_rzf.toml` (both modes at SS, TT and FF, the block
+timed flat) and own checks run beside release 1.2's ECO stages
+(`make saturation`: the patched copy, the new logic, the ECO on release
+1.1's final database, its final database and GDS in build/saturation/), its
+views, `signoff run signoff/fulmar_rzf_eco.toml` and the same own checks on
+the ECO's database (`make saturation-own-checks`). A last step compares the
+ECO's LEF pins and outline with release 1.1's (`make saturation-lef`). The
+own checks:
 
 | target | what it checks |
 |---|---|

@@ -77,3 +77,45 @@ in its buffer tree, and the old D nets of core_rdata[5:0]), map to 311
 cells: 18 DFFHQNx1 flops under the full synthesis's register names and 293
 gates. The full synthesis of the patched RTL took 312 s and has 15,311
 flops, release 1.1's 15,293 and the 18 new ones.
+
+Logic of the ECO before routing (run sat_placed)
+------------------------------------------------
+
+flow/saturation_eco.tcl was run on release 1.1's final database up to the
+fill that precedes routing (new cells placed, clocks and chains connected,
+hold repaired on the new paths), and the database was written there, by a
+copy of the script that stops at that point. The ECO's configuration judged
+it with ``--only equiv,rtl,structure,crossings,frozen,gatesim,placement``::
+
+    PASS  placement    4 of 4 items passed, 104 s
+    PASS  structure    7 of 7 items passed, 117 s
+    PASS  crossings    7 of 7 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 302 s
+    PASS  frozen       5 of 5 items passed, 462 s
+    PASS  rtl          6 of 6 items passed, 1257 s
+    PASS  gatesim      20 of 20 items passed, 1657 s
+    figures: cells_added=352 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=433 placed_cells=118014
+
+So the ECO's netlist equals the full synthesis of the patched RTL and the
+patched RTL, register by register, the new paths from the held address
+pass as qualified crossings, the bench passes on the netlist, and ports,
+pins, pin order, outline and every placed cell of release 1.1 are kept. The
+352 added cells are the 311 of the new logic and 41 hold buffers, against
+the plan's estimate of 360. The 18 new flops joined chains 0 and 3 to 6,
+which now hold 2,179, 2,176, 2,176, 2,179 and 2,178 flops (2,174 before),
+and the shift test traced every chain of the netlist to its record.
+
+Before routing, on global-route parasitics, the stage read setup +91.9 ps
+at SS and hold -41.7 ps at SS, -37.8 ps at TT and -35.3 ps at FF, with
+every new endpoint above its 8 ps margin. Which endpoint holds the negative
+hold was not traced; release 1.1's extracted hold at FF was +8.34 ps, so it
+may be the estimate of an untouched path rather than a miss.
+
+The stage hung the lane and update flops on the ungated clock where it is
+nearest: lanes 0 and 1 and the register block on leaves of the register
+tree (clknet_leaf_13, 31 and 32), but lanes 2 and 3 and the update unit on
+the nets of two trunk sink buffers (clknet_trunk_sink_1 and 5), which also
+feed clock gates. Those nets are part of the ungated tree but not leaves,
+so the new flops there see an earlier clock than the registers they talk
+to, and the first of the 41 hold buffers follow from that. This is to be
+changed to the nearest leaf, or its cost measured, before the release run.

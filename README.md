@@ -231,7 +231,11 @@ Open, none of which the sign-off judges:
   global placement (1,403 s there; the last landing's CI took 1,261 s);
 - repeated code that was left as it is: the chain record that
   flow/scan_order.tcl and flow/stitch.tcl both write (the two stages'
-  inputs, so a change reruns the flow from the scan stitch).
+  inputs, so a change reruns the flow from the scan stitch), and the
+  extraction that keeps the router's wires, in flow/eco.tcl and again in
+  flow/saturation_procs.tcl (flow/eco.tcl is an input of release 1.1's ECO
+  stage, so moving the procedure out of it would rebuild release 1.1 from
+  that stage).
 
 ## Using the repository
 

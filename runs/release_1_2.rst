@@ -103,7 +103,9 @@ pins, pin order, outline and every placed cell of release 1.1 are kept. The
 352 added cells are the 311 of the new logic and 41 hold buffers, against
 the plan's estimate of 360. The 18 new flops joined chains 0 and 3 to 6,
 which now hold 2,179, 2,176, 2,176, 2,179 and 2,178 flops (2,174 before),
-and the shift test traced every chain of the netlist to its record.
+and the shift test (``make scan-shift`` on the written netlist and chain
+record) traced every chain to its record and shifted its pattern through
+all eight chains (PASS, 997 s).
 
 Before routing, on global-route parasitics, the stage read setup +91.9 ps
 at SS and hold -41.7 ps at SS, -37.8 ps at TT and -35.3 ps at FF, with

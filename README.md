@@ -23,7 +23,9 @@ functional ECO on release 1.1's routed database: rtl/, tb/ and the base flow
 stay as released, the RTL, bench, model and vector change is
 eco/saturation.patch, and the ECO's stages and sign-off configuration
 (signoff/fulmar_rzf_eco.toml) are in place. The patched design passes its
-function sign-off, but the ECO's routing stage has not yet produced a routed
+function sign-off, and the ECO's database before routing passes the logic
+checks of sign-off (equivalence with the patched RTL, crossings, frozen,
+gate simulation), but the ECO's routing stage has not yet produced a routed
 database, so nothing of release 1.2 is signed off (see What is closed and
 what is open).
 
@@ -92,7 +94,7 @@ configurations. None is measured yet.
 | setup slack at SS at least +5.0 ps, both modes | +8.3 ps | not run | open |
 | hold slack at SS, TT and FF at least +6.0 ps, both modes | +8.34 ps (FF) | not run | open |
 | power at TT on the workload at most 86.45 mW | 85.95 mW | not run | open |
-| cells added at most 720 (twice the plan's estimate of 360, under 1,000); none of release 1.1's moved or removed | -- | 311 of logic before hold repair (synthesis of the new logic) | open |
+| cells added at most 720 (twice the plan's estimate of 360, under 1,000); none of release 1.1's moved or removed | -- | 352 added, 0 moved, removed or resized, before routing (run sat_placed) | open |
 | nets routed again at most 5,000 | -- | not run | open |
 | the whole `make signoff` within five hours | 12,473 s (release 1.1 alone) | not run | open |
 
@@ -195,6 +197,11 @@ Closed:
 - release 1.2's ECO logic, found and mapped by query on release 1.1's
   database (311 cells), the make stages from the patch to the sign-off of
   both configurations, and CI running both function sign-offs;
+- release 1.2's database before routing (run sat_placed): the ECO's
+  configuration passes equiv, rtl, structure, crossings, frozen (352 cells
+  added, none moved, removed or resized), gatesim and placement on it, and
+  the shift test passes on all eight chains with the 18 new flops
+  (runs/release_1_2.rst);
 - the cause of eco_b's shorts: a second detailed_route call in the same
   session keeps the first call's routes in the router's memory as shapes of
   no net (runs/saturation_route_trial.rst).

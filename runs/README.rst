@@ -53,6 +53,8 @@ release_1.1  ec0bf7e  signoff  +8.3       0            +8.3    --        0    23
 cts_h        ec0bf7e  cts      -0.5       -0.9         +8.9    --        --   232.0 x 165.8 um  release_1_1.rst
 grt_g        ec0bf7e  groute   +41.6 (d)  0            +10.1   0         --   232.0 x 165.8 um  release_1_1.rst
 base_1_2     ec0bf7e  signoff  +8.3       0            +8.3    --        0    232.0 x 165.8 um  release_1_2.rst
+sat_placed   (e)      eco      +91.9 (d)  0            -35.3   --        --   232.0 x 165.8 um  release_1_2.rst
+sat_a        (e)      eco      --         --           --      --        --   232.0 x 165.8 um  saturation_route_trial.rst
 ===========  =======  =======  =========  ===========  ======  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -91,7 +93,10 @@ stitched database, through global routing only. base_1_2 is the sign-off of
 the base configuration at the base of release 1.2 (commit ab535e0, which took
 that change out of the base flow again), without --record, on the database
 that make at that commit finds up to date; runs/base_1_2_excerpt.txt holds its
-log.
+log. sat_placed is release 1.2's ECO stage on that database, stopped
+before routing, and sat_a the same stage through its routing, stopped in
+its second of eight boxes; (e) is release 1.1's RTL with eco/saturation.patch,
+and their figures are the stage's own on global-route parasitics.
 
 place.png is the layout picture of place_e, place_units.png that of place_g
 coloured by unit, final.png that of eco_c (release 1.0) and final_1_1.png

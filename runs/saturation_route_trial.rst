@@ -1,0 +1,173 @@
+SATURATION ECO: routing trial
+=============================
+
+Cause of eco_b's shorts
+-----------------------
+
+eco_b's stage routed its changed nets, stopped on DRT-1231 at 40% of the
+first pass, took the wire off the net that the error named and called
+detailed_route a second time in the same OpenROAD session. The router keeps
+its own copy of the design between calls. The second call does not read the
+database again (the log has no second ``DRT-0150 Reading design``) and
+starts from the first call's routes and markers. The wires that the first
+call had made for the changed nets never reached the database, so the
+second call routes those nets once more and keeps the old copies as shapes
+that belong to no net it routes. No pass can take them up, and the markers
+that they raise against untouched wires stay to the last pass. This is why
+the second route of eco_b began with the 234 violations that the first had
+reached by 30% and ended its 64 passes with the same 234.
+
+eco_b's logs are gone, so the sequence was repeated on a box of release
+1.1's final database: 40 x 25 um around ``u_regs.u_saturation``, with 52
+changed nets of the SATURATION logic whose wires were taken off, 3,137 nets
+free to move and the nets that cross the box's edge held. A first call ran
+two passes, the wires of ten changed nets were taken off in the same
+session, and a second call ran twelve. The control read the database that
+the first call wrote, in a new session, with the same ten wires off::
+
+    first call     [INFO DRT-0199]   Number of violations = 857.
+    second call        Completing 10% with 857 violations.
+    second call    Short  M2  (109.2020, 152.1540) - (109.3540, 152.1720)
+                   srcs: net:_010793_ net:saturation_eco_net_585
+
+=====================================  ======================  ======================
+markers on nets the router may move    second call, same       new session
+                                       session
+=====================================  ======================  ======================
+pass 1                                 37                      19
+pass 2                                 41                      23
+pass 3                                 20                      2
+pass 4                                 18                      0
+pass 12                                18                      0
+=====================================  ======================  ======================
+
+Both calls wrote the same wires, net for net. A picture of the window from
+(108.5, 151.7) to (110.1, 154.3) um, drawn from the written DEF, shows no
+wire under the second call's shorts: the shapes in conflict exist only in
+the router's memory. The control's markers fall to none from the fourth
+pass on, once the router may take up untouched nets (the first three passes
+of an incremental route leave every net that has a wire in place).
+
+Method
+------
+
+The changed nets lose their wires and are routed in a router session that
+reads the database afresh, with every other net near them free to be taken
+up and routed again. A full-die detailed_route on this design needs 35 to
+44 GB, which the machine cannot give beside other work, so the stage routes
+in boxes:
+
+#. The changed nets are every new net and every net whose pins changed.
+   They are grouped into boxes of about 100 um a side, each box holding its
+   nets whole with 4 um to spare; a box starts on a multiple of seven
+   gcells, where the router's first clips start on the whole die.
+#. For each box, the database is written as DEF and cut to the box: the
+   cells wholly inside it, the supply nets, every net with all its pins and
+   wires inside as an ordinary net with its guides (the router may take it
+   up), and every net that crosses the edge, and every clock net that did
+   not change, with its wires exactly but no guides, so that the router
+   cannot move it.
+#. ``flow/saturation_route.tcl`` routes the box in a new OpenROAD session,
+   eleven passes at most (``-droute_end_iter 10``). Every net whose wire
+   changed is written back into the database with the wire encoder.
+   Markers among held wires alone come from the cut (a V1 via of a held net
+   whose cell lies outside the box breaks the minimum area on M1) and are
+   left. A marker on a net that the router could move takes the wires off
+   every net it names, held ones too; a stop on DRT-1231 takes the wire off
+   the net it names. The box then grows to hold those nets whole and is
+   routed again in a new session, four times at most, and the stage stops
+   if markers remain.
+#. The next box is cut from the updated database.
+#. ``drt::check_drc`` over each box on the whole database counts the
+   markers on the nets routed again. Release 1.1's own routing has markers
+   of this checker too (16 in the box above, all on nets that the ECO does
+   not touch), so only markers on routed nets count.
+
+The stage is ``flow/saturation_eco.tcl`` with ``flow/saturation_procs.tcl``.
+
+Trial
+-----
+
+The trial is the stage itself on release 1.1's final database with the
+SATURATION logic: 311 cells of the logic (18 flops), 41 hold buffers,
+404 taps and 6 moved loads, which leave 785 nets to route again in 8 boxes.
+It ran with 4 threads for the stage and 8 for each box::
+
+    saturation: box 0, (12.0 79.8) to (120.3 164.7) um, 163 changed nets
+    crop: 72214 cells, 29085 nets free to route and 3503 held nets in the box
+    saturation: box 0 marker Short M2 {(100.7780, 126.4680) - (100.9300, 126.4860)} {net:saturation_eco_hold_net_3017527 net:net10749}
+    saturation: box 0, wire taken off net10749
+    saturation: box 0 grows to (12.0 79.8) to (127.1 164.7) um
+    saturation: box 0 route: 1293.56 s elapsed, 12503624 kB peak
+    saturation: box 0, 30255 nets free to route, 209 routed again so far
+
+In box 0's second route, the markers on nets the router could move fell to
+none by the fourth pass; the rest lie among held wires at the box's edge:
+
+=======  ==========  ====================  ==========
+pass     markers     on nets it can move   time
+=======  ==========  ====================  ==========
+0        2,131       --                    5 min
+1        1,728       65                    5 min
+2        1,728       60                    1 min
+3        1,660       7                     1 min
+4        1,642       0                     1 min
+10       1,606       0                     1 min
+=======  ==========  ====================  ==========
+
+The first run on the real logic (run sat_a) went on to box 1:
+
+==========================================  ==========================  ==========================
+box                                         0                           1
+==========================================  ==========================  ==========================
+changed nets                                163                         283
+nets free to move, first try                28,841                      39,693
+first try                                   1,235 s, 11.8 GB, 4 shorts  1,185 s, 15.6 GB, markers
+                                            against held nets           against a held net
+second try (box grown to hold them)         1,294 s, 12.5 GB, clean     stopped in its passes
+                                            on the nets it can move
+nets routed again                           209                         --
+==========================================  ==========================  ==========================
+
+Each try takes about 20 minutes, because the first two passes cover the
+whole box and every later pass revisits the cut's markers. At that rate the
+eight boxes need about three hours, against the half hour that the plan
+allowed for the ECO's routing. A second run with the stage's later fixes
+was in box 0 when the session ended, so no box past the first has been
+routed and no routed ECO database exists.
+
+What failed or went unchecked
+-----------------------------
+
+* The eco_b sequence on the whole die (40 buffers on nets of ``g_lane[0]``,
+  wires off those nets alone) was stopped at 20% of its first pass, at
+  33 GB with 4 GB left on the machine.
+* Limiting the router to a window by giving the database a smaller gcell
+  grid failed. The guides of the nets outside the window fell onto its
+  edge, and once those were dropped the first pass still grew to 32 GB and
+  was stopped by the kernel.
+* A cut that turned the crossing nets into special nets drew their wires
+  with small differences, and 252 of the 266 first-pass markers lay between
+  those wires and untouched nets. The crossing nets now keep their own
+  wires, without guides.
+* Keeping the cells that cross a box's edge gave DRT-1231 on their pins
+  outside the die; dropping the V1 vias of held nets on cells outside the
+  box gave ``DRT-0206 checkConnectivity error``. Both were undone, so the
+  edge markers of the cut stay in every box's report.
+* The first full run stopped on DRT-1231 on ``u_update.alpha[0]/SI``, a
+  net that the ECO does not touch, in a box that did not start on the
+  router's clip grid. Why the pin had no access point there was not traced.
+* The second stopped after eleven passes on two shorts between hold-buffer
+  nets and ``net10749``, a net held at the box's edge, which the router
+  could not move; holding the unchanged clock nets then added two more
+  against clock leaves of ``u_update``. Such nets are now taken up.
+* The time of the first three passes of a box is spent routing the changed
+  nets three times over; the router runs them in incremental mode whenever
+  the design has wires.
+* The check of the written wires on the whole database by
+  ``drt::check_drc``, the antenna check, the extraction and the slack after
+  routing run only after the last box, and have not run.
+* Boxes cut closer to the changed nets were not tried.
+* Not checked: a full-die detailed_route of the method, the sign-off DRC
+  and LVS decks on the result, and the antenna rules, which the kit's LEFs
+  do not carry.

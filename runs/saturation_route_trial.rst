@@ -13,16 +13,16 @@ starts from the first call's routes and markers. The wires that the first
 call had made for the changed nets never reached the database, so the
 second call routes those nets once more and keeps the old copies as shapes
 that belong to no net it routes. No pass can take them up, and the markers
-that they raise against untouched wires stay to the last pass. This is why
-the second route of eco_b began with the 234 violations that the first had
-reached by 30% and ended its 64 passes with the same 234.
+that they raise against untouched wires stay to the last pass. This matches
+eco_b's record: its second route began with the 234 violations that the
+first had reached by 30% and ended its 64 passes with the same 234.
 
 eco_b's logs are gone, so the sequence was repeated on a box of release
 1.1's final database: 40 x 25 um around ``u_regs.u_saturation``, with 52
 changed nets of the SATURATION logic whose wires were taken off, 3,137 nets
 free to move and the nets that cross the box's edge held. A first call ran
 two passes, the wires of ten changed nets were taken off in the same
-session, and a second call ran twelve. The control read the database that
+session, and a second call ran to pass 12. The control read the database that
 the first call wrote, in a new session, with the same ten wires off::
 
     first call     [INFO DRT-0199]   Number of violations = 857.
@@ -45,8 +45,8 @@ Both calls wrote the same wires, net for net. A picture of the window from
 (108.5, 151.7) to (110.1, 154.3) um, drawn from the written DEF, shows no
 wire under the second call's shorts: the shapes in conflict exist only in
 the router's memory. The control's markers fall to none from the fourth
-pass on, once the router may take up untouched nets (the first three passes
-of an incremental route leave every net that has a wire in place).
+pass on, once the router may take up untouched nets (the first passes of
+an incremental route leave every net that has a wire in place).
 
 Method
 ------
@@ -89,20 +89,21 @@ Trial
 -----
 
 The trial is the stage itself on release 1.1's final database with the
-SATURATION logic: 311 cells of the logic (18 flops), 41 hold buffers,
-404 taps and 6 moved loads, which leave 785 nets to route again in 8 boxes.
-It ran with 4 threads for the stage and 8 for each box::
+SATURATION logic: 311 cells of the logic (18 flops), 41 hold buffers, 404
+taps and 6 moved loads, which leave 785 nets to route again in 8 boxes. It
+ran with 4 threads for the stage and 8 for each box. Box 0 holds 163 of the
+changed nets::
 
     saturation: box 0, (12.0 79.8) to (120.3 164.7) um, 163 changed nets
-    crop: 72214 cells, 29085 nets free to route and 3503 held nets in the box
+    crop: 72214 cells, 28841 nets free to route and 3747 held nets in the box
     saturation: box 0 marker Short M2 {(100.7780, 126.4680) - (100.9300, 126.4860)} {net:saturation_eco_hold_net_3017527 net:net10749}
     saturation: box 0, wire taken off net10749
     saturation: box 0 grows to (12.0 79.8) to (127.1 164.7) um
-    saturation: box 0 route: 1293.56 s elapsed, 12503624 kB peak
-    saturation: box 0, 30255 nets free to route, 209 routed again so far
 
-In box 0's second route, the markers on nets the router could move fell to
-none by the fourth pass; the rest lie among held wires at the box's edge:
+Its first route left four shorts between hold-buffer nets and held nets
+(``net10749`` and two clock leaves of ``u_update``). In the second, with
+those nets taken up, the markers on nets the router could move fell to none
+by the fourth pass; the rest lie among held wires at the box's edge:
 
 =======  ==========  ====================  ==========
 pass     markers     on nets it can move   time
@@ -115,26 +116,30 @@ pass     markers     on nets it can move   time
 10       1,606       0                     1 min
 =======  ==========  ====================  ==========
 
-The first run on the real logic (run sat_a) went on to box 1:
+Against eco_b, which routed its changed nets on the whole die:
 
-==========================================  ==========================  ==========================
-box                                         0                           1
-==========================================  ==========================  ==========================
-changed nets                                163                         283
-nets free to move, first try                28,841                      39,693
-first try                                   1,235 s, 11.8 GB, 4 shorts  1,185 s, 15.6 GB, markers
-                                            against held nets           against a held net
-second try (box grown to hold them)         1,294 s, 12.5 GB, clean     stopped in its passes
-                                            on the nets it can move
-nets routed again                           209                         --
-==========================================  ==========================  ==========================
+==================================  ========================  ========================
+figure                              eco_b, whole die          SATURATION, box 0
+==================================  ========================  ========================
+nets changed                        60                        163 (785 in 8 boxes)
+router sessions                     2, the second on the      2, each new
+                                    first's state
+markers on routed nets at the end   234                       0
+passes                              64                        11 and 11
+nets routed again                   60                        209
+untouched nets whose wires changed  not recorded              37
+time                                4,350 s                   2,258 s
+peak memory                         44.3 GB                   12.6 GB
+==================================  ========================  ========================
 
-Each try takes about 20 minutes, because the first two passes cover the
-whole box and every later pass revisits the cut's markers. At that rate the
-eight boxes need about three hours, against the half hour that the plan
-allowed for the ECO's routing. A second run with the stage's later fixes
-was in box 0 when the session ended, so no box past the first has been
-routed and no routed ECO database exists.
+Box 1 (75.8 to 163.0 um by 0 to 150.5 um, 283 changed nets) took two
+routes of 20 and 32 minutes at 16.4 GB; after its second, 8 markers, all
+one short against the held net ``ctl_count[4]``, called for a third. A
+route of a box of this size takes 17 to 32 minutes, most of it in the first
+two passes, so the 8 boxes take about three to four hours. The whole stage
+has not yet run to its end, and the check of the spliced wires with
+``drt::check_drc``, the extraction and the slack at the end have not run on
+the SATURATION logic.
 
 What failed or went unchecked
 -----------------------------
@@ -161,13 +166,15 @@ What failed or went unchecked
   nets and ``net10749``, a net held at the box's edge, which the router
   could not move; holding the unchanged clock nets then added two more
   against clock leaves of ``u_update``. Such nets are now taken up.
-* The time of the first three passes of a box is spent routing the changed
-  nets three times over; the router runs them in incremental mode whenever
-  the design has wires.
+* Most of a box's time goes to its first two passes, which visit every
+  clip of the box however few nets lack wires. A second route of a box
+  costs as much as the first, although it keeps the first one's wires.
 * The check of the written wires on the whole database by
   ``drt::check_drc``, the antenna check, the extraction and the slack after
   routing run only after the last box, and have not run.
 * Boxes cut closer to the changed nets were not tried.
+* eco_b's own database is gone, so whether its wires held real shorts
+  under the reported ones was not checked.
 * Not checked: a full-die detailed_route of the method, the sign-off DRC
   and LVS decks on the result, and the antenna rules, which the kit's LEFs
   do not carry.

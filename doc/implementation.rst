@@ -156,6 +156,36 @@ and the new nets and the nets that gain a pin, about 720 in all, are routed
 again. The new flops are scan flops on the ungated core_clk tree and join the
 nearest scan chain.
 
+The ECO stages work on release 1.1's final database as make rebuilds it:
+
+#. flow/saturation_eco.tcl takes the fill out, creates the new cells, moves
+   each output's loads onto its new net and places every new cell near the
+   pins it connects to, then legalizes with every cell of release 1.1
+   locked, so that none moves. Each new flop is clocked from the nearest
+   leaf of the ungated core_clk tree (a net that reaches flops' clock pins
+   through buffers alone and drives no buffer or clock gate), takes its
+   scan enable from the nearest scan flop's and joins the nearest chain of
+   its clock right after the nearest flop of that chain. Hold is repaired
+   on the endpoints of the new paths alone (the new flops' D and SI, the
+   scan inputs that now follow them and the read data registers whose D
+   changed), with delay buffers at the pin to a margin of 25 ps on
+   global-route estimates. The fill goes back, the wires of every changed
+   net come off, and the stage writes 11_saturation_place.odb.
+#. flow/saturation_route.tcl routes on the whole die in an OpenROAD session
+   of its own, with every untouched net keeping its wire and its guides, so
+   that the router may take it up where it meets a marker. A router stop on
+   a pin without access point takes the wire off that pin's net and starts
+   a new session (flow/saturation.mk).
+#. flow/saturation_final.tcl checks that each changed net has a wire,
+   counts the nets routed again against release 1.1's DEF
+   (flow/saturation_rerouted.py), writes the final database, netlist and
+   DEF, extracts and times the result. The GDS, views and LEF come from
+   these files as for release 1.1.
+
+A second detailed_route in one session starts from the first one's copy of
+the design, which is why every route of the ECO reads the database afresh
+(runs/saturation_route_trial.rst).
+
 Closure
 -------
 

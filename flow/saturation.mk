@@ -103,19 +103,49 @@ $(SAT)/taps.json: $(SAT)/eco_logic.json ;
 
 saturation-logic: $(SAT)/eco_logic.json
 
-# New cells placed and routed in release 1.1's final database, and the new
-# flops on the scan chains
-$(SAT)/12_saturation.sha: $(SAT)/eco_logic.json $(SAT)/taps.json $(SAT_START)/final.odb $(SAT_START)/scan_chains.json \
-  flow/saturation_eco.tcl flow/saturation_procs.tcl flow/saturation_route.tcl $(LATE_SETTINGS) flow/route.mk FORCE
+# New cells placed in release 1.1's final database, the new flops on the
+# scan chains, hold repaired on the new paths, the changed nets' wires off
+$(SAT)/11_saturation_place.sha: $(SAT)/eco_logic.json $(SAT)/taps.json $(SAT_START)/final.odb $(SAT_START)/scan_chains.json \
+  flow/saturation_eco.tcl flow/saturation_procs.tcl flow/saturation.mk $(LATE_SETTINGS) flow/route.mk FORCE
+	$(digest)
+
+# Hold margin of the new paths at this stage, against estimated wires
+SAT_HOLD_MARGIN ?= 25
+$(SAT)/11_saturation_place.odb: $(SAT)/11_saturation_place.sha
+	$(call saturation_stage,saturation_eco,SAT_START_DB=$(SAT_START)/final.odb SAT_DIR=$(SAT) SAT_HOLD_MARGIN=$(SAT_HOLD_MARGIN))
+
+# Detailed routing on the whole die, each attempt in a router session of
+# its own. The nets of the pins in route/take_up.txt lose their wires
+# before routing: the list starts with flow/saturation_take_up.txt, and an
+# attempt that stops on a pin without access point (DRT-1231) adds that pin
+# for the next attempt.
+SAT_ROUTE_PASSES ?= 24
+SAT_ROUTE_ATTEMPTS ?= 4
+$(SAT)/12_saturation.sha: $(SAT)/11_saturation_place.odb flow/saturation_route.tcl flow/saturation_take_up.txt \
+  flow/saturation.mk flow/route.mk FORCE
 	$(digest)
 
 $(SAT)/12_saturation.odb: $(SAT)/12_saturation.sha
-	$(call saturation_stage,saturation_eco,SAT_START_DB=$(SAT_START)/final.odb SAT_DIR=$(SAT) ROUTE_CORES=$(SAT_THREADS))
+	@mkdir -p $(SAT_LOGS)
+	rm -rf $(SAT)/route
+	@mkdir -p $(SAT)/route
+	grep -v '^#' flow/saturation_take_up.txt > $(SAT)/route/take_up.txt
+	@for attempt in $$(seq $(SAT_ROUTE_ATTEMPTS)); do \
+	  echo "stage saturation_route: attempt $$attempt started $$(date +%T)"; \
+	  log=$(SAT_LOGS)/saturation_route_$$attempt.log; \
+	  SAT_DIR=$(SAT) ROUTE_CORES=$(ROUTE_CORES) SAT_ROUTE_PASSES=$(SAT_ROUTE_PASSES) \
+	    /usr/bin/time -f "stage saturation_route: %e s elapsed, %M kB peak" \
+	    $(SAT_OPENROAD) flow/saturation_route.tcl > $$log 2>&1 && { grep -E "^saturation_route:|^stage saturation_route:" $$log; exit 0; }; \
+	  grep -E "^saturation_route:|^stage saturation_route:|DRT-0199|ERROR" $$log; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	  if [ -z "$$pins" ]; then echo "stage saturation_route: attempt $$attempt failed"; exit 1; fi; \
+	  echo "$$pins" >> $(SAT)/route/take_up.txt; \
+	done; echo "stage saturation_route: $(SAT_ROUTE_ATTEMPTS) attempts stopped on pins without access point"; exit 1
 
 saturation-eco: $(SAT)/12_saturation.odb
 
 # Extraction, final database, netlist and DEF
-$(SAT)/final.sha: $(SAT)/12_saturation.odb flow/saturation_final.tcl flow/saturation_procs.tcl $(LATE_SETTINGS) flow/route.mk FORCE
+$(SAT)/final.sha: $(SAT)/12_saturation.odb flow/saturation_final.tcl flow/saturation_procs.tcl flow/saturation_rerouted.py $(LATE_SETTINGS) flow/route.mk FORCE
 	$(digest)
 
 $(SAT)/final.odb: $(SAT)/final.sha

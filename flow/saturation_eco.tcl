@@ -29,7 +29,9 @@ foreach line [split [read $rc_file] "\n"] {
 }
 close $rc_file
 
-# Record release 1.1: every cell's place and every signal net's pins
+# Record release 1.1: its wires as DEF, for the count of nets routed
+# again, and every cell's place and every signal net's pins
+write_def $out_dir/start.def
 set old_cells [dict create]
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} continue
@@ -291,10 +293,14 @@ foreach iterm [concat $scan_links $moved_loads] {
 set endpoints [lsort -unique $endpoints]
 
 # Repair hold at those endpoints alone with delay buffers at the pin, with
-# the clock derates widened as in the global-route stage
+# the clock derates widened as in the global-route stage. The margin is the
+# ECO's own (SAT_HOLD_MARGIN): on extracted wires after routing, the hold
+# slack of these endpoints came out up to 21 ps below this stage's estimate
+# (runs/saturation_route_trial.rst), while the base flow's 8 ps margin was
+# fitted to whole-die routing.
 report_corner_slack "saturation: placed"
 hold_clock_derate $::env(HOLD_CLOCK_DERATE)
-set margin $::env(GRT_HOLD_MARGIN)
+set margin $::env(SAT_HOLD_MARGIN)
 set hold_buffers {}
 for {set round 1} {$round <= 3} {incr round} {
   set short {}
@@ -365,138 +371,19 @@ foreach net $changed {
 }
 puts "saturation: [llength $changed] nets to route again"
 
-# Route in boxes, each in a router session of its own. A box holds the
-# part of the design around a group of changed nets: its other nets may be
-# taken up and routed again, and the nets that cross its edge are held as
-# they are. A full-die detailed_route on this design peaks at 35 to 44 GB;
-# a box needs memory in proportion to its area. A second detailed_route in
-# one session reuses the first one's routes and markers, which left eco_b's
-# shorts in place, so every box gets a fresh session.
-set route_dir $out_dir/route
-file mkdir $route_dir
-set groups [group_boxes $changed [expr {100 * $dbu}] [expr {4 * $dbu}]]
-puts "saturation: [llength $groups] boxes"
-set rerouted [dict create]
-set untouched_changed [dict create]
-set index 0
-foreach group $groups {
-  lassign $group box nets
-  set box_dir $route_dir/box_$index
-  file mkdir $box_dir
-  lassign $box x0 y0 x1 y1
-  puts [format "saturation: box %d, (%.1f %.1f) to (%.1f %.1f) um, %d changed nets" $index \
-    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [llength $nets]]
-  set must [dict create]
-  foreach net $nets { dict set must [$net getName] 1 }
-
-  # A router stop on a pin without access point (DRT-1231), or a marker
-  # against a held net, names nets that must move too. The box's new wires
-  # are kept, the wires of the named nets come off, the box grows to hold
-  # them whole and is routed again in a new session.
-  for {set attempt 1} {1} {incr attempt} {
-    write_def $box_dir/full.def
-    set free [crop_def $box_dir/full.def $box_dir/box.def $box_dir/box.guide $box $must]
-    file delete $box_dir/full.def
-    set status [catch {exec env SAT_BOX_DIR=$box_dir /usr/bin/time -f "route: %e s elapsed, %M kB peak" \
-      openroad -no_init -no_splash -threads $::env(ROUTE_CORES) -exit flow/saturation_route.tcl >& $box_dir/route.log} message]
-    set log_file [open $box_dir/route.log]
-    set log [read $log_file]
-    close $log_file
-    foreach line [split $log "\n"] {
-      if {[string match "route:*" $line]} { puts "saturation: box $index attempt $attempt $line" }
-    }
-    set take_up {}
-    if {$status} {
-      foreach {all inst_name pin} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log] {
-        lappend take_up [[[$block findInst $inst_name] findITerm $pin] getNet]
-      }
-      if {![llength $take_up]} { error "saturation: routing of box $index failed, see $box_dir/route.log" }
-    } else {
-      # Take the new wires into the database
-      set before [def_routes $box_dir/box.def]
-      set after [def_routes $box_dir/routed.def]
-      foreach name $free {
-        if {[dict get $before $name] eq [dict get $after $name]} continue
-        encode_wire [$block findNet $name] [dict get $after $name]
-        dict set rerouted $name 1
-        if {![dict exists $changed_names $name]} { dict set untouched_changed $name 1 }
-      }
-
-      # Stop on a marker that names a net the router could move. Markers
-      # among held wires alone belong to the cut at the box's edge.
-      set markers [report_markers $box_dir/route_drc.rpt $free]
-      if {![llength $markers]} break
-      foreach marker $markers {
-        puts "saturation: box $index marker $marker"
-        foreach source [regexp -all -inline {\S+} [lindex $marker 3]] {
-          if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} { lappend take_up [$block findNet $name] }
-        }
-      }
-    }
-    if {$attempt == 4} { error "saturation: box $index still has violations after $attempt routes" }
-    foreach net [lsort -unique $take_up] {
-      puts "saturation: box $index, wire taken off [$net getName]"
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      dict set must [$net getName] 1
-      dict set rerouted [$net getName] 1
-      if {![dict exists $changed_names [$net getName]]} { dict set untouched_changed [$net getName] 1 }
-      lassign [lindex [group_boxes [list $net] [expr {100 * $dbu}] [expr {4 * $dbu}]] 0 0] nx0 ny0 nx1 ny1
-      lassign $box x0 y0 x1 y1
-      set box [list [expr {min($x0, $nx0)}] [expr {min($y0, $ny0)}] [expr {max($x1, $nx1)}] [expr {max($y1, $ny1)}]]
-    }
-    lset groups $index 0 $box
-    lassign $box x0 y0 x1 y1
-    puts [format "saturation: box %d grows to (%.1f %.1f) to (%.1f %.1f) um" $index \
-      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
-  }
-  puts "saturation: box $index, [llength $free] nets free to route, [dict size $rerouted] routed again so far"
-  incr index
-}
-
-# Every changed net with two pins or more must have a wire
-foreach net $changed {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    error "saturation: changed net [$net getName] has no wire"
-  }
-}
-puts "saturation: [dict size $rerouted] nets routed again, [dict size $untouched_changed] of them untouched nets whose wires changed"
-
-# Check the new wires in place on the whole database with the router's
-# own rules, box by box
-set index 0
-set violations 0
-foreach group $groups {
-  lassign [lindex $group 0] x0 y0 x1 y1
-  drt::check_drc -box [list $x0 $y0 $x1 $y1] -output_file $route_dir/box_${index}_check.rpt
-  set markers [report_markers $route_dir/box_${index}_check.rpt [dict keys $rerouted]]
-  foreach marker [lrange $markers 0 19] { puts "saturation: box $index check $marker" }
-  puts "saturation: box $index check, [llength $markers] violations on the nets routed again"
-  incr violations [llength $markers]
-  incr index
-}
-if {$violations} { error "saturation: $violations violations on the nets routed again" }
-
-check_antennas -report_file $out_dir/reports/saturation_antennas.txt
-filler_placement [concat $::env(FILL_CELLS)]
-global_connect
-
-# Time on extracted wires
-extract_keeping_wires $out_dir/12_saturation.spef
-report_corner_slack "saturation: end"
-foreach name $endpoints {
-  puts [format "saturation: hold at %s: %s" $name [join [lmap corner $::flow_corners {format "%s %.1f ps" $corner [pin_hold_slack [get_pins $name] $corner]}] ", "]]
-}
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end \
-  > $out_dir/reports/saturation_setup.txt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
-  > $out_dir/reports/saturation_hold.txt
-set setup [sta::worst_slack -max -corner slow]
-set hold [tcl::mathfunc::min {*}[lmap corner $::flow_corners {sta::worst_slack -min -corner $corner}]]
-puts [format "saturation: setup %.1f ps at SS against a goal of +5.0, hold %.1f ps at worst against +6.0" $setup $hold]
-
-# Summary
+# Records for the routing and final stages: the nets to route again, the
+# endpoints of the new paths and the cells added
+set file [open $out_dir/changed_nets.txt w]
+foreach net $changed { puts $file [$net getName] }
+close $file
+set file [open $out_dir/new_endpoints.txt w]
+foreach name $endpoints { puts $file $name }
+close $file
+set file [open $out_dir/cells_added.txt w]
+dict for {kind count} $kinds { puts $file "$kind $count" }
+puts $file "total [llength $new_cells]"
+close $file
 dict for {kind count} $kinds { puts "saturation: added $count $kind" }
-puts "saturation: [llength $new_cells] cells added, [dict size $rerouted] nets routed again,\
-  [dict size $untouched_changed] untouched nets whose wires changed"
+puts "saturation: [llength $new_cells] cells added"
 
-write_db $out_dir/12_saturation.odb
+write_db $out_dir/11_saturation_place.odb

@@ -115,9 +115,16 @@ may be the estimate of an untouched path rather than a miss.
 
 The stage hung the lane and update flops on the ungated clock where it is
 nearest: lanes 0 and 1 and the register block on leaves of the register
-tree (clknet_leaf_13, 31 and 32), but lanes 2 and 3 and the update unit on
-the nets of two trunk sink buffers (clknet_trunk_sink_1 and 5), which also
-feed clock gates. Those nets are part of the ungated tree but not leaves,
-so the new flops there see an earlier clock than the registers they talk
-to, and the first of the 41 hold buffers follow from that. This is to be
-changed to the nearest leaf, or its cost measured, before the release run.
+tree (clknet_leaf_13, 31 and 32), lanes 2 and 3 and the update unit on the
+nets of two trunk sink buffers (clknet_trunk_sink_1 and 5). An earlier
+version of this record said that those two nets also feed clock gates.
+Read again on release 1.1's final database, each is driven by a BUFx4 and
+drives one scan flop and nothing else, so they are leaves of the ungated
+tree. The stage's leaf search (flow/saturation_procs.tcl, ungated_leaves)
+now leaves out any net that drives a buffer, an inverter or a clock gate;
+run sat_c found the same leaves as sat_placed.
+
+The -41.7 ps of hold before routing was the global-route estimate: on
+extracted wires after routing (run sat_b), the worst hold outside the new
+paths was +9.3 ps at FF, at the register input hold_wdata[14] from the port
+reg_wdata[14].

@@ -52,6 +52,85 @@ Method
 ------
 
 The changed nets lose their wires and are routed in a router session that
+reads the database afresh, with every other net keeping its wire and its
+guides, so that the router may take it up and route it again where it
+meets a marker:
+
+#. The ECO stage (``flow/saturation_eco.tcl``) places the new cells,
+   connects them, repairs hold on the new paths, takes the wires off the
+   changed nets (every new net and every net whose pins changed) and writes
+   ``11_saturation_place.odb``. Global routing gives the changed nets new
+   guides; every other net keeps release 1.1's.
+#. ``flow/saturation_route.tcl`` reads that database in a new OpenROAD
+   session and runs detailed_route on the whole die, 25 passes at most, with
+   the base flow's 12 threads. Its first three passes route only the nets
+   without wires; from the fourth on, any net near a marker may be taken up.
+   The stage fails unless the router ends with no violation.
+#. A stop on DRT-1231 (a pin without access point) names a pin of a net
+   that kept its wire. make adds the pin to ``route/take_up.txt`` and runs a
+   new session, which first takes the wire off that pin's net, four
+   sessions at most.
+#. ``flow/saturation_final.tcl`` checks that every changed net has a wire,
+   counts the nets whose wiring differs from release 1.1's by comparing the
+   DEF of both databases (``flow/saturation_rerouted.py``), extracts, and
+   reports timing at SS, TT and FF.
+
+A full-die route needs about 39 GB, so nothing else that needs much memory
+runs beside it.
+
+Trial
+-----
+
+Run sat_b is the stage on release 1.1's final database (as make rebuilds it)
+with the SATURATION logic: 311 cells of the logic (18 flops), 41 hold
+buffers at the stage's hold margin of 8 ps, 404 taps and 6 moved loads,
+which leave 785 nets to route again. Its first session stopped in the third
+pass on ``u_tree.half_odd_real[77]$_DFFE_PP_/SE``, a pin of ``net15053``, an
+untouched scan-enable net of 11 pins; the second, with that net's wire off,
+routed clean:
+
+======  ===============  ==============  ================================
+pass    first session    second session  time (second session)
+======  ===============  ==============  ================================
+0       2,099            2,096           12 min 29 s
+1       317              316             11 min 41 s
+2       DRT-1231 at 70%  279             1 min 13 s
+3       --               9               1 min 8 s
+4       --               0               5 s
+======  ===============  ==============  ================================
+
+=====================================  ==================================
+figure                                 sat_b
+=====================================  ==================================
+stage time, peak memory                2,103 s, 39.3 GB (first session);
+                                       1,922 s, 39.0 GB (second)
+router violations at the end           0
+nets routed again                      940 of 118,479: the 785 changed
+                                       nets and 155 untouched nets
+setup, SS (flow's extraction)          +6.6 ps
+hold, worst of SS, TT, FF              -4.3 ps at FF, on
+                                       ``g_lane[0].u_lane.u_clamp.clamp_weight$_SDFF_PP0_/SI``
+hold outside the new paths             +9.3 ps at FF (reg_wdata[14])
+=====================================  ==================================
+
+Against eco_b, which also routed on the whole die, the difference is the
+fresh session: eco_b's second call started from the first call's copy of
+the design. On extracted wires the hold slack of the 55 endpoints of the new
+paths came out up to 21.2 ps (mean 2.3 ps) below the ECO stage's estimate
+on global routes at FF; the four worst were scan inputs and D inputs of the
+lanes' new flops. The cause of the gap was not traced (the clock leaves
+that gained the new flops are among the nets routed again, and their new
+wires are only estimated before routing). Run sat_c therefore repairs the new paths at a margin of 25 ps
+(SAT_HOLD_MARGIN) instead of the base flow's 8 ps.
+
+Why the scan-enable pin had no access point in the third pass was not
+traced; the pass counts of pin access (3,072 pins, 453 patterns) equal
+those of the base flow's route.
+
+First method: boxes (run sat_a)
+-------------------------------
+
+The changed nets lose their wires and are routed in a router session that
 reads the database afresh, with every other net near them free to be taken
 up and routed again. A full-die detailed_route on this design needs 35 to
 44 GB, which the machine cannot give beside other work, so the stage routes
@@ -83,10 +162,10 @@ in boxes:
    of this checker too (16 in the box above, all on nets that the ECO does
    not touch), so only markers on routed nets count.
 
-The stage is ``flow/saturation_eco.tcl`` with ``flow/saturation_procs.tcl``.
+That stage is ``flow/saturation_eco.tcl`` with ``flow/saturation_procs.tcl`` of commit 02a736f.
 
-Trial
------
+Trial of the boxes
+~~~~~~~~~~~~~~~~~~
 
 The trial is the stage itself on release 1.1's final database with the
 SATURATION logic: 311 cells of the logic (18 flops), 41 hold buffers, 404

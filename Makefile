@@ -192,17 +192,14 @@ final: $(BUILD)/final.gds
 # that each reads its targets afresh.
 #
 # Release 1.1's flow runs first, with the patched RTL's synthesis beside its
-# own, since every ECO stage starts from release 1.1's final database. Then
-# release 1.1's views, sign-off and own checks run in the background beside
-# the ECO's stages, sign-off, views and own checks. Release 1.1's own checks
-# are kept, since at signoff_d's stage times that branch takes no longer than
-# the ECO's, which routes as well.
+# own, since every ECO stage starts from release 1.1's final database. The
+# ECO's placement and routing follow alone: its whole-die detailed route
+# peaks at about 40 GB of the machine's 47. Then release 1.1's views,
+# sign-off and own checks run in the background beside the ECO's final
+# stage, GDS, sign-off, views and own checks.
 #
-# Cores: while the ECO stage routes on SAT_THREADS (8), release 1.1's views
-# take 4 and its sign-off SIGNOFF_CORES (6), which keeps the machine near 15
-# cores. The ECO routes one box at a time, at 10 to 12 GB a box, so release
-# 1.1's sign-off fits beside it. The two sign-off runs share the machine
-# later on, also at SIGNOFF_CORES each.
+# Cores: the two sign-off runs take SIGNOFF_CORES (6) each, and the views
+# and own checks the rest of the machine's 15.
 SIGNOFF_CORES ?= 6
 signoff:
 	@mkdir -p $(LOGS) $(SAT_LOGS)
@@ -212,7 +209,9 @@ signoff:
 	$(MAKE) --no-print-directory $(BUILD)/final.gds || status=1; \
 	wait $$synth_pid || { tail -20 $(SAT_LOGS)/signoff_synth.log; echo "signoff: the patched RTL's synthesis failed"; status=1; }; \
 	if [ $$status -ne 0 ]; then echo "signoff: no database to sign off, stopped after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
-	echo "signoff: release 1.1's sign-off in the background (log $(LOGS)/signoff_base.log), the ECO's stages, started $$(date +%T)"; \
+	echo "signoff: the ECO's placement and routing, alone, started $$(date +%T)"; \
+	$(MAKE) --no-print-directory saturation-eco || { echo "signoff: the ECO's routing failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	echo "signoff: release 1.1's sign-off in the background (log $(LOGS)/signoff_base.log), the ECO's final stages, started $$(date +%T)"; \
 	$(MAKE) --no-print-directory signoff-base SIGNOFF_CORES=$(SIGNOFF_CORES) > $(LOGS)/signoff_base.log 2>&1 & base_pid=$$!; \
 	$(MAKE) --no-print-directory signoff-saturation SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
 	wait $$base_pid || status=1; \

@@ -22,7 +22,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 STAGE_SETTINGS := flow/config.mk flow/tech.tcl $(CONSTRAINTS)
 
-.PHONY: ci test-units signoff-function signoff-function-saturation all synth units floorplan power scan global_place place stitch cts global_route route eco final signoff picture-final picture-units check check-global-place check-bad-input picture \
+.PHONY: ci test-units signoff-function signoff-function-saturation all synth units floorplan power scan global_place place stitch cts global_route route eco final signoff picture-final picture-saturation picture-units check check-global-place check-bad-input picture \
         ci-flow signoff-early clean-flow FORCE
 all: place check picture
 
@@ -290,6 +290,18 @@ $(BUILD)/reports/final.png: $(BUILD)/final.odb flow/picture.tcl flow/picture.py
 	python3 flow/picture.py $(BUILD)/reports/final_boxes.txt $@ 2>&1 | tee -a $(LOGS)/picture_final.log
 
 picture-final: $(BUILD)/reports/final.png
+
+# The same of release 1.2's ECO database, the cells that the ECO added in
+# magenta (found by their names: the new logic and hold buffers, the lane
+# and update clamps and the SATURATION register)
+SAT_PICTURE_NEW := ^saturation_eco ^g_lane.*\.u_clamp\. ^u_update\.u_clamp\. ^u_regs\.u_saturation\.
+picture-saturation:
+	@mkdir -p build/saturation/reports build/saturation/logs
+	PICTURE_DB=build/saturation/final.odb PICTURE_BOXES=build/saturation/reports/final_boxes.txt \
+	  PICTURE_NEW="$(SAT_PICTURE_NEW)" $(OPENROAD) flow/picture.tcl > build/saturation/logs/picture_final.log 2>&1
+	@echo "picture-saturation: $$(grep -c '^new ' build/saturation/reports/final_boxes.txt) cells drawn as new"
+	python3 flow/picture.py build/saturation/reports/final_boxes.txt build/saturation/reports/final.png \
+	  2>&1 | tee -a build/saturation/logs/picture_final.log
 
 # Placement picture coloured by unit
 PICTURE_UNITS_DB ?= $(BUILD)/6_place.odb

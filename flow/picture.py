@@ -13,6 +13,7 @@ STYLES = [
     ("flop", 0x3a9a3a, 0),
     ("tap", 0x606060, 0),
     ("macro", 0x4090d0, 0),
+    ("new", 0xd000d0, 0),
     ("supply", 0x2040a0, 1),
     ("keep_out", 0xd02020, 2),
     ("pin", 0xff6000, 0),

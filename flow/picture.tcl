@@ -19,12 +19,22 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Instances by kind
+# Instances by kind; PICTURE_NEW, if set, is a list of regular expressions
+# whose matching instance names are drawn as kind new
+proc is_new {name} {
+  if {![info exists ::env(PICTURE_NEW)]} { return 0 }
+  foreach pattern $::env(PICTURE_NEW) {
+    if {[regexp -- $pattern $name]} { return 1 }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[regexp {^(FILLER|DECAP)} $name]} continue
-  if {[$master isBlock]} {
+  if {[is_new [$inst getName]]} {
+    set kind new
+  } elseif {[$master isBlock]} {
     set kind macro
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set kind tap

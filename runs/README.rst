@@ -55,6 +55,8 @@ grt_g        ec0bf7e  groute   +41.6 (d)  0            +10.1   0         --   23
 base_1_2     ec0bf7e  signoff  +8.3       0            +8.3    --        0    232.0 x 165.8 um  release_1_2.rst
 sat_placed   (e)      eco      +91.9 (d)  0            -35.3   --        --   232.0 x 165.8 um  release_1_2.rst
 sat_a        (e)      eco      --         --           --      --        --   232.0 x 165.8 um  saturation_route_trial.rst
+sat_b        (e)      eco      +6.6       0            -4.3    --        0    232.0 x 165.8 um  saturation_route_trial.rst
+sat_c        (e)      eco      +6.4       0            +8.4    --        0    232.0 x 165.8 um  saturation_route_trial.rst
 ===========  =======  =======  =========  ===========  ======  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -96,7 +98,11 @@ that make at that commit finds up to date; runs/base_1_2_excerpt.txt holds its
 log. sat_placed is release 1.2's ECO stage on that database, stopped
 before routing, and sat_a the same stage through its routing, stopped in
 its second of eight boxes; (e) is release 1.1's RTL with eco/saturation.patch,
-and their figures are the stage's own on global-route parasitics.
+and their figures are the stage's own on global-route parasitics. sat_b is
+the ECO's placement, whole-die routing and final stage as in commit b8f206c but
+with the earlier hold margin of 8 ps, with the flow's own extraction; its DRC column is
+the router's count. sat_c is the same at commit b8f206c (hold margin 25 ps),
+as make ran it.
 
 place.png is the layout picture of place_e, place_units.png that of place_g
 coloured by unit, final.png that of eco_c (release 1.0) and final_1_1.png

@@ -128,3 +128,40 @@ The -41.7 ps of hold before routing was the global-route estimate: on
 extracted wires after routing (run sat_b), the worst hold outside the new
 paths was +9.3 ps at FF, at the register input hold_wdata[14] from the port
 reg_wdata[14].
+
+The ECO's database (run sat_c)
+------------------------------
+
+make at commit b8f206c ran the ECO's stages on release 1.1's final database
+(``make build/saturation/final.gds``): placement 250 s, routing 2,336 s in
+one session at 39.3 GB, final stage 336 s, GDS 24 s, beside the first
+stages of another make run. The stages, the routing method and the earlier
+runs sat_b (hold margin 8 ps, -4.3 ps at FF after routing) are recorded in
+runs/saturation_route_trial.rst; excerpts of the logs are in
+runs/sat_c_excerpt.txt.
+
+=====================================  ==================  ==================================
+figure, flow's own extraction          release 1.1         release 1.2 (sat_c)
+                                       (route_e, eco_e)
+=====================================  ==================  ==================================
+setup, SS                              +8.3 ps             +6.4 ps
+hold, SS, TT, FF                       --, --, +8.3 ps     +32.6, +18.4, +8.4 ps
+hold on the new paths, FF              --                  +15.2 ps (worst of 55 endpoints)
+cells added, removed, moved            --                  402 (311 logic, 91 hold
+                                                           buffers), 0, 0 (the stage's own
+                                                           check)
+nets routed again                      --                  983 of 118,529 (835 changed, 148
+                                                           untouched), by DEF comparison
+router violations                      0                   0
+scan chains 0 to 6                     2,174 flops each    2,179, 2,174, 2,174, 2,176, 2,176,
+                                                           2,179, 2,178
+=====================================  ==================  ==================================
+
+On that database the own checks check-final (52 items, new chain lengths),
+cells, four-state, check-exceptions (clamp, saturation and saturation_read
+groups single-cycle on core_clk in both modes, no exception) and
+check-views pass, and the ECO's LEF has release 1.1's outline and its 222
+pins with their 262 shapes (``make saturation-lef``). scan-shift,
+clock-report and buffer-report were not run on it, and no sign-off run has
+judged it; the frozen check's own figures for it are not measured.
+

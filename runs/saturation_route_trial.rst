@@ -127,6 +127,42 @@ Why the scan-enable pin had no access point in the third pass was not
 traced; the pass counts of pin access (3,072 pins, 453 patterns) equal
 those of the base flow's route.
 
+Run sat_c is the stage at commit b8f206c on the same database: hold margin
+25 ps on the new paths, which took 91 hold buffers (402 cells added, 835
+changed nets), and ``net15053``'s wire taken off before the first session
+(flow/saturation_take_up.txt). A first route of sat_c stopped again on the
+same pin in the third pass (2,156 s); the second routed clean but ended
+without writing its database, because the route script had been edited
+while its session ran (OpenROAD reads a script as it runs it; an edit of
+saturation_eco.tcl during a run had also stopped an earlier placement with
+a Tcl error). The run counted here is make's run of the stages at commit
+b8f206c, beside the first stages of another make run:
+
+======  ==========  ===============================
+pass    markers     time
+======  ==========  ===============================
+0       2,054       14 min 34 s
+1       325         14 min 47 s
+2       290         1 min 19 s
+3       11          1 min 6 s
+4       0           12 s
+======  ==========  ===============================
+
+=====================================  ==================================
+figure                                 sat_c
+=====================================  ==================================
+stage times                            placement 250 s, route 2,336 s
+                                       (one session, 39.3 GB), final
+                                       336 s, GDS 24 s
+router violations at the end           0
+nets routed again                      983 of 118,529: the 835 changed
+                                       nets and 148 untouched nets
+setup, SS (flow's extraction)          +6.4 ps
+hold, SS, TT, FF                       +32.6, +18.4, +8.4 ps
+hold on the new paths, FF              +15.2 ps at the worst of 55
+                                       endpoints
+=====================================  ==================================
+
 First method: boxes (run sat_a)
 -------------------------------
 

@@ -16,18 +16,19 @@ but power. The lock check was not applicable in that run because its
 checkout stood outside the project's folder; `signoff lock` on this checkout
 passes.
 
-**Release 1.2 is in progress and not built.** It adds one read-only
+**Release 1.2 is built and not yet signed off.** It adds one read-only
 register, SATURATION at 0x000C, which tells software which narrowing points
 have clamped (interface specification, section SATURATION). It is made as a
 functional ECO on release 1.1's routed database: rtl/, tb/ and the base flow
 stay as released, the RTL, bench, model and vector change is
 eco/saturation.patch, and the ECO's stages and sign-off configuration
 (signoff/fulmar_rzf_eco.toml) are in place. The patched design passes its
-function sign-off, and the ECO's database before routing passes the logic
-checks of sign-off (equivalence with the patched RTL, crossings, frozen,
-gate simulation), but the ECO's routing stage has not yet produced a routed
-database, so nothing of release 1.2 is signed off (see What is closed and
-what is open).
+function sign-off. make at commit b8f206c built the ECO's routed database on
+release 1.1's (run sat_c): 402 cells added, none of release 1.1's moved,
+983 nets routed again, no router violation, and on the flow's own
+extraction setup +6.4 ps at SS and hold +8.4 ps at FF. No sign-off run has
+judged that database yet, so nothing of release 1.2 is signed off (see
+What is closed and what is open).
 
 ## Releases
 
@@ -35,7 +36,7 @@ what is open).
 |---|---|---|---|---|
 | 1.0 | 446db15 | flow of b6e69ef, RTL ec0bf7e | signoff_b; release run release_1.0: `SIGNOFF PASS fulmar_rzf: 29 passed` (3,062 s, runs/signoff.rst) | released, signed off |
 | 1.1 | 95ccb7a | flow of 95ccb7a, RTL ec0bf7e | signoff_d: `SIGNOFF PASS fulmar_rzf: 27 passed` (2,289 s, runs/release_1_1.rst); first run signoff_c failed on one port register's skew | released, signed off; power goal missed |
-| 1.2 | -- | release 1.1's database, ECO of eco/saturation.patch | not yet run | in progress |
+| 1.2 | -- | release 1.1's database, ECO of eco/saturation.patch | not yet run (database built by run sat_c) | in progress |
 
 To rebuild a release, check out its commit (tagged release-1.0 and
 release-1.1 where the tags are present) and run `make signoff RECORD=1` with
@@ -86,16 +87,18 @@ section Power trials).
 
 Release 1.2's goals, each to be measured in one `make signoff RECORD=1`
 from an empty build folder, which builds both databases and signs off both
-configurations. None is measured yet.
+configurations. None is measured that way yet; the column sat_c gives the
+flow's own figures of the ECO's database as make built it at commit b8f206c
+(runs/saturation_route_trial.rst).
 
-| goal | 1.1 (signoff_d) | 1.2 | status |
+| goal | 1.1 (signoff_d) | 1.2, flow's figures (sat_c) | status |
 |---|---|---|---|
-| SIGNOFF PASS of the ECO's configuration (frozen check included) and of the base configuration, whose record check passes against signoff_d; every own script on the ECO's database | base: SIGNOFF PASS again at this commit (run base_1_2) | not run | open |
-| setup slack at SS at least +5.0 ps, both modes | +8.3 ps | not run | open |
-| hold slack at SS, TT and FF at least +6.0 ps, both modes | +8.34 ps (FF) | not run | open |
+| SIGNOFF PASS of the ECO's configuration (frozen check included) and of the base configuration, whose record check passes against signoff_d; every own script on the ECO's database | base: SIGNOFF PASS again at this commit (run base_1_2) | ECO: not run on the routed database | open |
+| setup slack at SS at least +5.0 ps, both modes | +8.3 ps | +6.4 ps (flow's constraints) | open |
+| hold slack at SS, TT and FF at least +6.0 ps, both modes | +8.34 ps (FF) | +32.6, +18.4, +8.4 ps (flow's constraints) | open |
 | power at TT on the workload at most 86.45 mW | 85.95 mW | not run | open |
-| cells added at most 720 (twice the plan's estimate of 360, under 1,000); none of release 1.1's moved or removed | -- | 352 added, 0 moved, removed or resized, before routing (run sat_placed) | open |
-| nets routed again at most 5,000 | -- | not run | open |
+| cells added at most 720 (twice the plan's estimate of 360, under 1,000); none of release 1.1's moved or removed | -- | 402 added (311 logic, 91 hold buffers); the stage checks that every cell of release 1.1 stands where it stood | open |
+| nets routed again at most 5,000 | -- | 983 (835 changed, 148 untouched), by the DEF of both databases | open |
 | the whole `make signoff` within five hours | 12,473 s (release 1.1 alone) | not run | open |
 
 <img src="runs/final_1_1.png" width="800" alt="routed layout">
@@ -105,7 +108,9 @@ its fill: channel SRAMs on the west and east edges, the three
 vector SRAMs in the centre column, flops in green, buffers in yellow, the M7
 supply pins as blue lines and the north-east keep-out in red.
 runs/final.png is the same view of release 1.0 (route_c with the ECO of run
-eco_c), and runs/place_units.png shows the placement coloured by unit.
+eco_c), runs/final_1_2.png that of release 1.2's ECO database (run sat_c)
+with the 402 cells that the ECO added in magenta (`make picture-saturation`),
+and runs/place_units.png shows the placement coloured by unit.
 
 ## Targets and results
 
@@ -204,13 +209,27 @@ Closed:
   (runs/release_1_2.rst);
 - the cause of eco_b's shorts: a second detailed_route call in the same
   session keeps the first call's routes in the router's memory as shapes of
-  no net (runs/saturation_route_trial.rst).
+  no net (runs/saturation_route_trial.rst);
+- release 1.2's routing: the ECO routes its changed nets on the whole die in
+  a router session of its own, untouched nets free to be taken up near a
+  marker; run sat_c (make at commit b8f206c) routed 835 changed nets to no
+  violation in five passes and 2,336 s (39.3 GB), 148 untouched nets with
+  them, and its flow's extraction reads setup +6.4 ps at SS and hold +8.4 ps
+  at FF (runs/saturation_route_trial.rst). On that database check-final
+  (with the new chain lengths), cells, four-state, check-exceptions (the new
+  registers found by query, single-cycle on core_clk), check-views and the
+  LEF comparison with release 1.1 (222 pins, outline) pass; scan-shift,
+  clock-report and buffer-report were not run on it (runs/release_1_2.rst,
+  runs/sat_c_excerpt.txt).
 
 Open, none of which the sign-off judges:
-- release 1.2 is not built: the ECO stage routes its changed nets box by
-  box, each in a new router session with the nets near them free to move,
-  and the first box took about 20 minutes a try and had not converged when
-  this commit was made; the timing ECO of release 1.1 still only swaps cells;
+- release 1.2 is not signed off: no sign-off run has judged the ECO's
+  routed database, and the one `make signoff RECORD=1` from an empty build
+  folder that measures its goals has not been run to its end; the router
+  stops once in its third pass on a pin of an untouched scan-enable net
+  (DRT-1231), whose wire the stage now takes off before routing, and why
+  the pin has no access point there was not traced; the timing ECO of
+  release 1.1 still only swaps cells;
 - the bench of release 1.2 cannot isolate the imaginary-part flags of N3, N4
   and N5, never lands a rounded value exactly on a range's end, and checks
   the four-cycle promise only loosely (runs/release_1_2.rst);
@@ -238,11 +257,7 @@ Open, none of which the sign-off judges:
   global placement (1,403 s there; the last landing's CI took 1,261 s);
 - repeated code that was left as it is: the chain record that
   flow/scan_order.tcl and flow/stitch.tcl both write (the two stages'
-  inputs, so a change reruns the flow from the scan stitch), and the
-  extraction that keeps the router's wires, in flow/eco.tcl and again in
-  flow/saturation_procs.tcl (flow/eco.tcl is an input of release 1.1's ECO
-  stage, so moving the procedure out of it would rebuild release 1.1 from
-  that stage).
+  inputs, so a change reruns the flow from the scan stitch).
 
 ## Using the repository
 
@@ -264,19 +279,20 @@ sources (`make saturation-source`) and runs the same checks of release
 1.2's configuration, signoff/fulmar_rzf_eco.toml.
 
 The full sign-off runs outside CI. Release 1.1 alone took about three and a
-half hours (12,473 s in run signoff_d); with release 1.2's ECO beside it the
-run is planned within five hours and has not been measured:
+half hours (12,473 s in run signoff_d); with release 1.2's ECO the run is
+planned within five hours and has not been measured:
 
     make signoff            # RECORD=1 also renews runs/signoff.csv
 
 It builds every stage of release 1.1 from the RTL to the GDS and the
 hand-off views (`make views`: GDS, LEF abstract, Liberty at SS, TT and FF,
 netlist, SPEF per corner and flat SDC per mode in build/views/), with the
-full synthesis of the patched RTL beside it. Then release 1.1's views,
+full synthesis of the patched RTL beside it. The ECO's placement and
+whole-die routing on release 1.1's final database follow alone, since the
+router needs about 40 GB (`make saturation-eco`). Then release 1.1's views,
 `signoff run signoff/fulmar_rzf.toml` (both modes at SS, TT and FF, the block
-timed flat) and own checks run beside release 1.2's ECO stages
-(`make saturation`: the patched copy, the new logic, the ECO on release
-1.1's final database, its final database and GDS in build/saturation/), its
+timed flat) and own checks run beside the rest of release 1.2 (`make
+saturation`: the ECO's final database and GDS in build/saturation/), its
 views, `signoff run signoff/fulmar_rzf_eco.toml` and the same own checks on
 the ECO's database (`make saturation-own-checks`). A last step compares the
 ECO's LEF pins and outline with release 1.1's (`make saturation-lef`). The

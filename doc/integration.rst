@@ -354,3 +354,38 @@ fulmar_rzf.gds                   layout, without the SRAM layouts
 The kit has one set of extraction rules, so the three SPEF files are the same.
 The timing models cover func mode only. For shift mode, time the netlist with
 the SPEF and the shift constraints.
+
+Release 1.2: the SATURATION register
+------------------------------------
+
+Release 1.2 adds one read-only register, SATURATION at 0x000C, and changes
+nothing else that a chip or its software sees. It is made as a functional
+ECO on release 1.1's routed database, and it is not yet signed off (see the
+README for its state).
+
+For software:
+
+- SATURATION bit n-1 is set when narrowing point Nn has clamped either part
+  of any element since the last write to SUBBANDS or the last core reset;
+  bits 31:6 read 0 and writes are ignored (interface specification, section
+  SATURATION, with the events that meet).
+- Read it after a read of STATUS that counts your subbands as completed.
+  For a subband whose first channel beat was taken after the last SUBBANDS
+  write, that read sees every clamp of it. A subband still in flight at a
+  SUBBANDS write may or may not set bits after the write.
+- A set bit means that some result is no longer the zero-forcing solution
+  (specification, section Operating range). Which inputs can clamp each
+  point is given in the specification, section Narrowing points.
+- Before release 1.2, 0x000C read 0. Software that must run on both can
+  treat 0 as "no clamp seen" on either.
+
+For the chip: the outline, the pins and their order, the supply pins, the
+keep-out and every cell of release 1.1 stay where they were; the ECO's LEF
+has release 1.1's outline and its 222 pins with their shapes
+(``make saturation-lef``, run sat_c). The ECO adds 402 cells, routes 983
+nets again and keeps the scan chains on their ports, with the lengths of
+chains 0 to 6 now 2,179, 2,174, 2,174, 2,176, 2,176, 2,179 and 2,178 flops.
+Its timing models, netlist, SPEF and SDC change with it: take the views of
+build/saturation/views/ (``make saturation-views``) for a chip with release
+1.2. The clock, timing and power figures above are release 1.1's; the ECO's
+sign-off figures will replace them once its sign-off run has passed.

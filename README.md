@@ -18,7 +18,10 @@ passes.
 
 **Release 1.2 is built and not yet signed off.** It adds one read-only
 register, SATURATION at 0x000C, which tells software which narrowing points
-have clamped (interface specification, section SATURATION). It is made as a
+have clamped (interface specification, section SATURATION): bit n-1 for
+point Nn, sticky until a SUBBANDS write or a core reset, complete for a
+subband once a STATUS read counts it; 0x000C read 0 before release 1.2
+(integration guide, section Release 1.2). It is made as a
 functional ECO on release 1.1's routed database: rtl/, tb/ and the base flow
 stay as released, the RTL, bench, model and vector change is
 eco/saturation.patch, and the ECO's stages and sign-off configuration

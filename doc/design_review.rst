@@ -187,11 +187,15 @@ release 1.1's routed database.
        wires after 64 passes. The taps put about 400 changed nets into the
        densest logic.
      - serious
-     - The cause of eco_b's shorts is found first, and the routing method is
-       proven by a trial route on release 1.1's database before the ECO
-       relies on it. The frozen table does not freeze wires.
-     - trial route (runs/saturation_route_trial.rst); routing check of the
-       ECO's sign-off
+     - The cause of eco_b's shorts is found first (a second detailed_route
+       in one session starts from the first one's copy of the design), and
+       the routing method is proven by a trial route on release 1.1's
+       database before the ECO relies on it: each route reads the database
+       in a new session, with untouched nets free to move near a marker.
+       The frozen table does not freeze wires.
+     - trial route (runs/saturation_route_trial.rst: eco_b's sequence
+       repeated on a box, runs sat_a to sat_c); routing check of the ECO's
+       sign-off
    * - E3
      - A subband that clamps N1 early in its computation finishes after a
        SUBBANDS write and is counted under the new job. The write has cleared

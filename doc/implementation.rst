@@ -164,8 +164,11 @@ The ECO stages work on release 1.1's final database as make rebuilds it:
    locked, so that none moves. Each new flop is clocked from the nearest
    leaf of the ungated core_clk tree (a net that reaches flops' clock pins
    through buffers alone and drives no buffer or clock gate), takes its
-   scan enable from the nearest scan flop's and joins the nearest chain of
-   its clock right after the nearest flop of that chain. Hold is repaired
+   scan enable from the nearest scan flop's and joins a chain of its clock
+   between a flop A and the element that followed it, A chosen among the
+   20 nearest scan flops for the shortest detour, with the next scan input
+   within 20 um where one is, since the new flop drives that wire
+   unbuffered. Hold is repaired
    on the endpoints of the new paths alone (the new flops' D and SI, the
    scan inputs that now follow them and the read data registers whose D
    changed), with delay buffers at the pin to a margin of 25 ps on

@@ -232,10 +232,16 @@ dict for {chain info} $chains {
   foreach name [dict get $info flops] { dict set chain_of $name $chain }
 }
 
-# Put each new flop into the nearest chain of its clock, right after the
-# nearest flop of that chain. The flop that followed (or the chain's
-# scan_out buffer) now takes the new flop's QN on its scan input, and the
-# new flop takes the net that scan input had.
+# Put each new flop into a chain of its clock, between a scan flop A and
+# the element B that followed it (the next flop, or the chain's scan_out
+# buffer). B then takes the new flop's QN on its scan input, and the new
+# flop takes the net that input had. Among the 20 core_clk scan flops
+# nearest the new flop, A is the one whose link gives the shortest detour,
+# |A - new| + |new - B| - |A - B|, preferring links whose B lies within
+# 20 um of the new flop: the new flop's QN drives the wire to B unbuffered,
+# and release 1.1's chains have long links that its repair buffered (run
+# sat_c stitched by nearest A alone and left two scan inputs 124 and 147 um
+# from their new drivers, over the slew limit at SS).
 set core_flops {}
 foreach item $scan_flops {
   set name [[lindex $item 0] getName]
@@ -243,17 +249,36 @@ foreach item $scan_flops {
     lappend core_flops $item
   }
 }
+set reach [expr {20 * $dbu}]
 set scan_links {}
 foreach flop $new_flops {
-  set previous [nearest $core_flops {*}[inst_centre $flop]]
-  set chain [dict get $chain_of [$previous getName]]
-  set order [dict get $chains $chain flops]
-  set index [lsearch -exact $order [$previous getName]]
-  if {$index == [llength $order] - 1} {
-    set next_input [[$block findInst "scan_out_buffer_$chain"] findITerm A]
-  } else {
-    set next_input [[$block findInst [lindex $order $index+1]] findITerm SI]
+  lassign [inst_centre $flop] fx fy
+  set ranked [lsort -integer -index 0 [lmap item $core_flops {
+    lassign $item inst x y
+    list [expr {abs($x - $fx) + abs($y - $fy)}] $inst $x $y
+  }]]
+  set best ""
+  foreach candidate [lrange $ranked 0 19] {
+    lassign $candidate distance previous px py
+    set chain [dict get $chain_of [$previous getName]]
+    set order [dict get $chains $chain flops]
+    set index [lsearch -exact $order [$previous getName]]
+    if {$index == [llength $order] - 1} {
+      set next_inst [$block findInst "scan_out_buffer_$chain"]
+      set next_input [$next_inst findITerm A]
+    } else {
+      set next_inst [$block findInst [lindex $order $index+1]]
+      set next_input [$next_inst findITerm SI]
+    }
+    lassign [inst_centre $next_inst] nx ny
+    set to_next [expr {abs($nx - $fx) + abs($ny - $fy)}]
+    set detour [expr {$distance + $to_next - abs($nx - $px) - abs($ny - $py)}]
+    set far [expr {$to_next > $reach}]
+    if {$best eq "" || $far < [lindex $best 0] || ($far == [lindex $best 0] && $detour < [lindex $best 1])} {
+      set best [list $far $detour $to_next $previous $chain $order $index $next_input]
+    }
   }
+  lassign $best far detour to_next previous chain order index next_input
   set link [$next_input getNet]
   $next_input disconnect
   $next_input connect [[$flop findITerm QN] getNet]
@@ -261,8 +286,9 @@ foreach flop $new_flops {
   lappend scan_links $next_input
   dict set chains $chain flops [linsert $order $index+1 [$flop getName]]
   dict set chain_of [$flop getName] $chain
-  lappend core_flops [list $flop {*}[inst_centre $flop]]
-  puts "saturation: [$flop getName] in chain $chain after [$previous getName]"
+  lappend core_flops [list $flop $fx $fy]
+  puts [format "saturation: %s in chain %s after %s, %.1f um to the next scan input, detour %.1f um" \
+    [$flop getName] $chain [$previous getName] [expr {$to_next / double($dbu)}] [expr {$detour / double($dbu)}]]
 }
 
 # Write the chain record

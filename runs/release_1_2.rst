@@ -162,6 +162,35 @@ cells, four-state, check-exceptions (clamp, saturation and saturation_read
 groups single-cycle on core_clk in both modes, no exception) and
 check-views pass, and the ECO's LEF has release 1.1's outline and its 222
 pins with their 262 shapes (``make saturation-lef``). scan-shift,
-clock-report and buffer-report were not run on it, and no sign-off run has
-judged it; the frozen check's own figures for it are not measured.
+clock-report and buffer-report were not run on it.
+
+Sign-off of sat_c
+~~~~~~~~~~~~~~~~~
+
+``make saturation-signoff SIGNOFF_CORES=12`` (signoff/fulmar_rzf_eco.toml,
+no --record) judged sat_c's database in 2,189 s (runs/sat_c_signoff_excerpt.txt)::
+
+    SIGNOFF FAIL fulmar_rzf_eco (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+Every check but two passed, among them equiv, rtl, gatesim, crossings,
+frozen (cells added 402, removed, resized and moved 0, nets routed again
+982), lvs, drc, slack and goals (10 of 10: setup +6.4 ps at SS, hold +19.7,
++16.1 and +8.4 ps at SS, TT and FF in both modes, power 86.00 mW at TT).
+record failed because runs/signoff.csv has no row of the ECO's
+configuration yet; the row is written by the run with --record.
+
+electrical failed on two scan inputs over the 320 ps slew limit at SS, in
+both modes: scan_out_buffer_4/A (351.7 ps) and
+g_lane[0].u_lane.m3_imag[2]$_DFF_P_/SI (337.3 ps). The stage had put each
+new flop right after the nearest scan flop, so a new flop took over that
+flop's link to the next element of its chain, and two of those links were
+long: u_update.u_clamp.clamp_x (at 101, 129 um) drove scan_out_buffer_4 at
+(121, 2) um, and u_regs.u_saturation.saturation[5] (at 111, 151 um) drove
+m3_imag[2] at (78, 59) um, each through an SDFHx1's QN with no buffer.
+Release 1.1 had repaired its long links with buffers ahead of the next scan
+input, which stay on the new flop's scan input side. The stage now chooses,
+among the 20 scan flops nearest each new flop, the link with the shortest
+detour whose next scan input lies within 20 um of the new flop; at
+placement the 18 new flops then have 0.3 to 13.5 um to their next scan
+input (run sat_d).
 

@@ -27,11 +27,15 @@ stay as released, the RTL, bench, model and vector change is
 eco/saturation.patch, and the ECO's stages and sign-off configuration
 (signoff/fulmar_rzf_eco.toml) are in place. The patched design passes its
 function sign-off. make at commit b8f206c built the ECO's routed database on
-release 1.1's (run sat_c): 402 cells added, none of release 1.1's moved,
-983 nets routed again, no router violation, and on the flow's own
-extraction setup +6.4 ps at SS and hold +8.4 ps at FF. No sign-off run has
-judged that database yet, so nothing of release 1.2 is signed off (see
-What is closed and what is open).
+release 1.1's (run sat_c), and its sign-off without --record ended `SIGNOFF
+FAIL fulmar_rzf_eco: 28 passed; failed: electrical, record`: two scan
+inputs over the slew limit at SS behind new flops stitched to long chain
+links, and no row of the ECO's configuration in runs/signoff.csv yet. Its
+goals passed there: 402 cells added, none of release 1.1's moved, removed
+or resized, 982 nets routed again, setup +6.4 ps at SS, hold +8.4 ps at FF,
+86.00 mW at TT. The stage now stitches each new flop into a short link; that
+change is not yet routed or signed off, so nothing of release 1.2 is signed
+off (see What is closed and what is open).
 
 ## Releases
 
@@ -39,7 +43,7 @@ What is closed and what is open).
 |---|---|---|---|---|
 | 1.0 | 446db15 | flow of b6e69ef, RTL ec0bf7e | signoff_b; release run release_1.0: `SIGNOFF PASS fulmar_rzf: 29 passed` (3,062 s, runs/signoff.rst) | released, signed off |
 | 1.1 | 95ccb7a | flow of 95ccb7a, RTL ec0bf7e | signoff_d: `SIGNOFF PASS fulmar_rzf: 27 passed` (2,289 s, runs/release_1_1.rst); first run signoff_c failed on one port register's skew | released, signed off; power goal missed |
-| 1.2 | -- | release 1.1's database, ECO of eco/saturation.patch | not yet run (database built by run sat_c) | in progress |
+| 1.2 | -- | release 1.1's database, ECO of eco/saturation.patch | sat_c (no --record): `SIGNOFF FAIL fulmar_rzf_eco: 28 passed; failed: electrical, record` (2,189 s, runs/release_1_2.rst) | in progress |
 
 To rebuild a release, check out its commit (tagged release-1.0 and
 release-1.1 where the tags are present) and run `make signoff RECORD=1` with
@@ -91,17 +95,17 @@ section Power trials).
 Release 1.2's goals, each to be measured in one `make signoff RECORD=1`
 from an empty build folder, which builds both databases and signs off both
 configurations. None is measured that way yet; the column sat_c gives the
-flow's own figures of the ECO's database as make built it at commit b8f206c
-(runs/saturation_route_trial.rst).
+sign-off figures of the ECO's database as make built it at commit b8f206c
+(sign-off without --record, runs/release_1_2.rst).
 
-| goal | 1.1 (signoff_d) | 1.2, flow's figures (sat_c) | status |
+| goal | 1.1 (signoff_d) | 1.2, sat_c's sign-off | status |
 |---|---|---|---|
-| SIGNOFF PASS of the ECO's configuration (frozen check included) and of the base configuration, whose record check passes against signoff_d; every own script on the ECO's database | base: SIGNOFF PASS again at this commit (run base_1_2) | ECO: not run on the routed database | open |
-| setup slack at SS at least +5.0 ps, both modes | +8.3 ps | +6.4 ps (flow's constraints) | open |
-| hold slack at SS, TT and FF at least +6.0 ps, both modes | +8.34 ps (FF) | +32.6, +18.4, +8.4 ps (flow's constraints) | open |
-| power at TT on the workload at most 86.45 mW | 85.95 mW | not run | open |
-| cells added at most 720 (twice the plan's estimate of 360, under 1,000); none of release 1.1's moved or removed | -- | 402 added (311 logic, 91 hold buffers); the stage checks that every cell of release 1.1 stands where it stood | open |
-| nets routed again at most 5,000 | -- | 983 (835 changed, 148 untouched), by the DEF of both databases | open |
+| SIGNOFF PASS of the ECO's configuration (frozen check included) and of the base configuration, whose record check passes against signoff_d; every own script on the ECO's database | base: SIGNOFF PASS again at this commit (run base_1_2) | ECO: FAIL on electrical (2 slew pins) and record (no row yet); frozen passed | open |
+| setup slack at SS at least +5.0 ps, both modes | +8.3 ps | +6.4 ps (func), +5,058.6 ps (shift) | open |
+| hold slack at SS, TT and FF at least +6.0 ps, both modes | +8.34 ps (FF) | +19.7, +16.1, +8.4 ps, both modes | open |
+| power at TT on the workload at most 86.45 mW | 85.95 mW | 86.00 mW | open |
+| cells added at most 720 (twice the plan's estimate of 360, under 1,000); none of release 1.1's moved or removed | -- | 402 added (311 logic, 91 hold buffers), 0 removed, resized or moved | open |
+| nets routed again at most 5,000 | -- | 982 | open |
 | the whole `make signoff` within five hours | 12,473 s (release 1.1 alone) | not run | open |
 
 <img src="runs/final_1_1.png" width="800" alt="routed layout">
@@ -226,9 +230,12 @@ Closed:
   runs/sat_c_excerpt.txt).
 
 Open, none of which the sign-off judges:
-- release 1.2 is not signed off: no sign-off run has judged the ECO's
-  routed database, and the one `make signoff RECORD=1` from an empty build
-  folder that measures its goals has not been run to its end; the router
+- release 1.2 is not signed off: the sign-off of sat_c's database failed
+  on the slew of two scan inputs behind new flops (fixed in the stage, not
+  yet routed and signed off), and the one `make signoff RECORD=1` from an
+  empty build folder that measures the goals has not been run to its end
+  (one was started at commit 20bbc1e and stopped in the base flow's routing
+  once sat_c's slew misses were read); the router
   stops once in its third pass on a pin of an untouched scan-enable net
   (DRT-1231), whose wire the stage now takes off before routing, and why
   the pin has no access point there was not traced; the timing ECO of

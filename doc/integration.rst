@@ -360,8 +360,9 @@ Release 1.2: the SATURATION register
 
 Release 1.2 adds one read-only register, SATURATION at 0x000C, and changes
 nothing else that a chip or its software sees. It is made as a functional
-ECO on release 1.1's routed database, and it is not yet signed off (see the
-README for its state).
+ECO on release 1.1's routed database. Its sign-off configuration passed on
+the database of run sat_d; its release run has not been made, so release
+1.1 stays the design to integrate (see the README for its state).
 
 For software:
 
@@ -382,10 +383,12 @@ For software:
 For the chip: the outline, the pins and their order, the supply pins, the
 keep-out and every cell of release 1.1 stay where they were; the ECO's LEF
 has release 1.1's outline and its 222 pins with their shapes
-(``make saturation-lef``, run sat_c). The ECO adds 402 cells, routes 983
+(``make saturation-lef``, run sat_d). The ECO adds 407 cells, routes 984
 nets again and keeps the scan chains on their ports, with the lengths of
-chains 0 to 6 now 2,179, 2,174, 2,174, 2,176, 2,176, 2,179 and 2,178 flops.
+chains 0 to 6 now 2,178, 2,174, 2,174, 2,176, 2,177, 2,178 and 2,179 flops.
 Its timing models, netlist, SPEF and SDC change with it: take the views of
 build/saturation/views/ (``make saturation-views``) for a chip with release
-1.2. The clock, timing and power figures above are release 1.1's; the ECO's
-sign-off figures will replace them once its sign-off run has passed.
+1.2. The clock, timing and power figures above are release 1.1's. In
+run sat_d's sign-off the ECO's database has setup +6.3 ps at SS, hold
++19.3, +16.0 and +8.4 ps at SS, TT and FF, and 86.00 mW at TT
+(runs/release_1_2.rst).

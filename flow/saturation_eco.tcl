@@ -301,6 +301,7 @@ dict for {chain info} $chains {
   puts $record "  \"$chain\": {\"clock\": \"[dict get $info clock]\", \"length\": [llength $order], \"flops\": \[[join $names ", "]\]}[expr {$chain eq $last ? "" : ","}]"
   puts "saturation: chain $chain has [dict get $info length] flops before and [llength $order] after"
 }
+puts $record "}"
 close $record
 
 global_connect

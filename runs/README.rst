@@ -57,6 +57,9 @@ sat_placed   (e)      eco      +91.9 (d)  0            -35.3   --        --   23
 sat_a        (e)      eco      --         --           --      --        --   232.0 x 165.8 um  saturation_route_trial.rst
 sat_b        (e)      eco      +6.6       0            -4.3    --        0    232.0 x 165.8 um  saturation_route_trial.rst
 sat_c        (e)      eco      +6.4       0            +8.4    --        0    232.0 x 165.8 um  saturation_route_trial.rst
+sat_c_so     (e)      signoff  +6.4       0            +8.4    --        0    232.0 x 165.8 um  release_1_2.rst
+sat_d        (e)      eco      +6.3       0            +8.4    --        0    232.0 x 165.8 um  saturation_route_trial.rst
+sat_d_so     (e)      signoff  +6.3       0            +8.4    --        0    232.0 x 165.8 um  release_1_2.rst
 ===========  =======  =======  =========  ===========  ======  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -102,7 +105,11 @@ and their figures are the stage's own on global-route parasitics. sat_b is
 the ECO's placement, whole-die routing and final stage as in commit b8f206c but
 with the earlier hold margin of 8 ps, with the flow's own extraction; its DRC column is
 the router's count. sat_c is the same at commit b8f206c (hold margin 25 ps),
-as make ran it.
+as make ran it, and sat_c_so its sign-off without --record (SIGNOFF FAIL on
+two slew pins and the missing record row). sat_d is make at commit 894908f,
+which stitches the new flops into short chain links, and sat_d_so its
+sign-off with --record (SIGNOFF PASS fulmar_rzf_eco, 29 passed), which
+wrote the ECO configuration's rows of runs/signoff.csv.
 
 place.png is the layout picture of place_e, place_units.png that of place_g
 coloured by unit, final.png that of eco_c (release 1.0) and final_1_1.png

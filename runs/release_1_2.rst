@@ -194,3 +194,51 @@ detour whose next scan input lies within 20 um of the new flop; at
 placement the 18 new flops then have 0.3 to 13.5 um to their next scan
 input (run sat_d).
 
+The ECO's database of run sat_d, signed off
+-------------------------------------------
+
+make at commit 894908f (``make build/saturation/final.gds``) ran the ECO's
+stages again on release 1.1's final database with the new stitch: placement
+185 s (407 cells added: 311 logic and 96 hold buffers; the 18 new flops 0.3
+to 13.5 um from their next scan input; chains 0 to 7 of 2,178, 2,174, 2,174,
+2,176, 2,177, 2,178, 2,179 and 75 flops), routing in two sessions (1,904 s
+to a DRT-1231 stop on ``u_tree.in_even[71]$_DFFE_PP_/SI``, then 2,257 s to
+no violation at 39.5 GB, runs/saturation_route_trial.rst), final stage
+366 s, GDS 24 s. ``make saturation-signoff RECORD=1 SIGNOFF_CORES=10`` then
+judged it in 2,596 s::
+
+    SIGNOFF PASS fulmar_rzf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and wrote the configuration's first 16 rows to runs/signoff.csv, against
+which later runs without --record are judged. The excerpt is
+runs/sat_d_signoff_excerpt.txt.
+
+=====================================  ==================  ==================================
+figure, sign-off                       release 1.1         release 1.2 (sat_d)
+                                       (signoff_d)
+=====================================  ==================  ==================================
+setup, SS, func and shift              +8.3 ps             +6.3 ps, +5,058.7 ps
+hold, SS, TT, FF (both modes)          +19.5, +16.1,       +19.3, +16.0, +8.4 ps
+                                       +8.34 ps
+power at TT (workload)                 85.95 mW            86.00 mW (clock 11.46,
+                                                           combinational 13.79)
+cells added, removed, resized, moved   --                  407, 0, 0, 0
+nets routed again                      --                  984
+placed cells                           117,662 (a)         118,069
+wire length                            561,629 um          566,755 um
+timed endpoints                        62,128              62,200
+=====================================  ==================  ==================================
+
+(a) release 1.1's placed cells as the frozen check counts them: 118,069 in
+sat_d less its 407 added cells (and 118,014 in sat_placed less its 352).
+
+Own scripts on that database (``make saturation-own-checks`` and its parts,
+``make saturation-views``, ``make saturation-lef``): check-final,
+cells, four-state, check-exceptions, check-views, scan-shift, clock-report
+and buffer-report passed, and the LEF keeps release 1.1's outline and its
+222 pins with their 262 shapes. scan-shift first stopped on the chain
+record, build/saturation/scan_chains.json, which the stage had written
+without its closing brace; after the brace was added by hand it passed on
+all eight chains (1,138 s). The stage's writer is fixed in the commit that
+records this run, so sat_d's record file is the only one completed by hand.
+

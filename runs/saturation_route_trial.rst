@@ -163,6 +163,31 @@ hold on the new paths, FF              +15.2 ps at the worst of 55
                                        endpoints
 =====================================  ==================================
 
+Run sat_d is make at commit 894908f, whose stage stitches each new flop into
+a short chain link (runs/release_1_2.rst, sign-off of sat_c): 407 cells
+added (311 logic, 96 hold buffers), 840 changed nets. Its first session
+stopped in the third pass on ``u_tree.in_even[71]$_DFFE_PP_/SI`` (net
+``_007786_``, untouched) after 1,904 s; the second, with that net's wire off
+as well, routed clean in 2,257 s at 39.5 GB:
+
+======  ==========  ===============================
+pass    markers     time (second session)
+======  ==========  ===============================
+0       1,969       14 min 20 s
+1       332         14 min 15 s
+2       291         1 min 23 s
+3       9           1 min 7 s
+4       0           --
+======  ==========  ===============================
+
+Its final stage counted 984 nets routed again (840 changed, 144 untouched)
+and read setup +6.3 ps at SS and hold +32.6, +18.4 and +8.4 ps at SS, TT
+and FF (new paths +14.4 ps at FF at the worst), with no pin over the slew or
+capacitance limits. The pin of its first stop was then added to
+flow/saturation_take_up.txt, so that make at the next commit gives its
+first session the input of sat_d's second (both wires off); that has not
+been run.
+
 First method: boxes (run sat_a)
 -------------------------------
 

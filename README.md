@@ -16,26 +16,24 @@ but power. The lock check was not applicable in that run because its
 checkout stood outside the project's folder; `signoff lock` on this checkout
 passes.
 
-**Release 1.2 is built and not yet signed off.** It adds one read-only
-register, SATURATION at 0x000C, which tells software which narrowing points
-have clamped (interface specification, section SATURATION): bit n-1 for
-point Nn, sticky until a SUBBANDS write or a core reset, complete for a
-subband once a STATUS read counts it; 0x000C read 0 before release 1.2
-(integration guide, section Release 1.2). It is made as a
-functional ECO on release 1.1's routed database: rtl/, tb/ and the base flow
-stay as released, the RTL, bench, model and vector change is
-eco/saturation.patch, and the ECO's stages and sign-off configuration
-(signoff/fulmar_rzf_eco.toml) are in place. The patched design passes its
-function sign-off. make at commit b8f206c built the ECO's routed database on
-release 1.1's (run sat_c), and its sign-off without --record ended `SIGNOFF
-FAIL fulmar_rzf_eco: 28 passed; failed: electrical, record`: two scan
-inputs over the slew limit at SS behind new flops stitched to long chain
-links, and no row of the ECO's configuration in runs/signoff.csv yet. Its
-goals passed there: 402 cells added, none of release 1.1's moved, removed
-or resized, 982 nets routed again, setup +6.4 ps at SS, hold +8.4 ps at FF,
-86.00 mW at TT. The stage now stitches each new flop into a short link; that
-change is not yet routed or signed off, so nothing of release 1.2 is signed
-off (see What is closed and what is open).
+**Release 1.2 passes its sign-off configuration, and its release run has
+not been made.** It adds one read-only register, SATURATION at 0x000C, which
+tells software which narrowing points have clamped (interface
+specification, section SATURATION): bit n-1 for point Nn, sticky until a
+SUBBANDS write or a core reset, complete for a subband once a STATUS read
+counts it; 0x000C read 0 before release 1.2 (integration guide, section
+Release 1.2). It is made as a functional ECO on release 1.1's routed
+database: rtl/, tb/ and the base flow stay as released, the RTL, bench,
+model and vector change is eco/saturation.patch, and the ECO's stages and
+sign-off configuration (signoff/fulmar_rzf_eco.toml) are in place. make at
+commit 894908f built the ECO's database on release 1.1's (run sat_d), and
+`make saturation-signoff RECORD=1` on it ended `SIGNOFF PASS fulmar_rzf_eco:
+29 passed; not applicable: antenna, rebuilt, levels, faults, record`
+(2,596 s), which wrote the configuration's first rows to runs/signoff.csv;
+every own script passed on that database. The goals of release 1.2 are to
+be measured in one `make signoff RECORD=1` from an empty build folder,
+which has not been run to its end, so release 1.1 stays the released design
+(see What is closed and what is open).
 
 ## Releases
 
@@ -43,7 +41,7 @@ off (see What is closed and what is open).
 |---|---|---|---|---|
 | 1.0 | 446db15 | flow of b6e69ef, RTL ec0bf7e | signoff_b; release run release_1.0: `SIGNOFF PASS fulmar_rzf: 29 passed` (3,062 s, runs/signoff.rst) | released, signed off |
 | 1.1 | 95ccb7a | flow of 95ccb7a, RTL ec0bf7e | signoff_d: `SIGNOFF PASS fulmar_rzf: 27 passed` (2,289 s, runs/release_1_1.rst); first run signoff_c failed on one port register's skew | released, signed off; power goal missed |
-| 1.2 | -- | release 1.1's database, ECO of eco/saturation.patch | sat_c (no --record): `SIGNOFF FAIL fulmar_rzf_eco: 28 passed; failed: electrical, record` (2,189 s, runs/release_1_2.rst) | in progress |
+| 1.2 | -- | release 1.1's database, ECO of eco/saturation.patch | sat_d (make at 894908f, sign-off with --record): `SIGNOFF PASS fulmar_rzf_eco: 29 passed` (2,596 s, runs/release_1_2.rst); sat_c failed on two slew pins | in progress: release run not made |
 
 To rebuild a release, check out its commit (tagged release-1.0 and
 release-1.1 where the tags are present) and run `make signoff RECORD=1` with
@@ -94,19 +92,19 @@ section Power trials).
 
 Release 1.2's goals, each to be measured in one `make signoff RECORD=1`
 from an empty build folder, which builds both databases and signs off both
-configurations. None is measured that way yet; the column sat_c gives the
-sign-off figures of the ECO's database as make built it at commit b8f206c
-(sign-off without --record, runs/release_1_2.rst).
+configurations. None is measured that way yet; the column sat_d gives the
+sign-off figures of the ECO's database as make built it at commit 894908f
+(runs/release_1_2.rst).
 
-| goal | 1.1 (signoff_d) | 1.2, sat_c's sign-off | status |
+| goal | 1.1 (signoff_d) | 1.2, sat_d's sign-off | status |
 |---|---|---|---|
-| SIGNOFF PASS of the ECO's configuration (frozen check included) and of the base configuration, whose record check passes against signoff_d; every own script on the ECO's database | base: SIGNOFF PASS again at this commit (run base_1_2) | ECO: FAIL on electrical (2 slew pins) and record (no row yet); frozen passed | open |
-| setup slack at SS at least +5.0 ps, both modes | +8.3 ps | +6.4 ps (func), +5,058.6 ps (shift) | open |
-| hold slack at SS, TT and FF at least +6.0 ps, both modes | +8.34 ps (FF) | +19.7, +16.1, +8.4 ps, both modes | open |
-| power at TT on the workload at most 86.45 mW | 85.95 mW | 86.00 mW | open |
-| cells added at most 720 (twice the plan's estimate of 360, under 1,000); none of release 1.1's moved or removed | -- | 402 added (311 logic, 91 hold buffers), 0 removed, resized or moved | open |
-| nets routed again at most 5,000 | -- | 982 | open |
-| the whole `make signoff` within five hours | 12,473 s (release 1.1 alone) | not run | open |
+| SIGNOFF PASS of the ECO's configuration (frozen check included) and of the base configuration, whose record check passes against signoff_d; every own script on the ECO's database | base: SIGNOFF PASS again at this commit (run base_1_2) | ECO: SIGNOFF PASS, 29 passed; every own script passed | open: not in one release run |
+| setup slack at SS at least +5.0 ps, both modes | +8.3 ps | +6.3 ps (func), +5,058.7 ps (shift) | open: not in one release run |
+| hold slack at SS, TT and FF at least +6.0 ps, both modes | +8.34 ps (FF) | +19.3, +16.0, +8.4 ps, both modes | open: not in one release run |
+| power at TT on the workload at most 86.45 mW | 85.95 mW | 86.00 mW | open: not in one release run |
+| cells added at most 720 (twice the plan's estimate of 360, under 1,000); none of release 1.1's moved or removed | -- | 407 added (311 logic, 96 hold buffers), 0 removed, resized or moved | open: not in one release run |
+| nets routed again at most 5,000 | -- | 984 | open: not in one release run |
+| the whole `make signoff` within five hours | 12,473 s (release 1.1 alone) | not run; stage times of sat_d: placement 185 s, routing 1,904 + 2,257 s (two sessions), final 366 s, sign-off 2,596 s | open |
 
 <img src="runs/final_1_1.png" width="800" alt="routed layout">
 
@@ -115,8 +113,8 @@ its fill: channel SRAMs on the west and east edges, the three
 vector SRAMs in the centre column, flops in green, buffers in yellow, the M7
 supply pins as blue lines and the north-east keep-out in red.
 runs/final.png is the same view of release 1.0 (route_c with the ECO of run
-eco_c), runs/final_1_2.png that of release 1.2's ECO database (run sat_c)
-with the 402 cells that the ECO added in magenta (`make picture-saturation`),
+eco_c), runs/final_1_2.png that of release 1.2's ECO database (run sat_d)
+with the 407 cells that the ECO added in magenta (`make picture-saturation`),
 and runs/place_units.png shows the placement coloured by unit.
 
 ## Targets and results
@@ -222,24 +220,26 @@ Closed:
   marker; run sat_c (make at commit b8f206c) routed 835 changed nets to no
   violation in five passes and 2,336 s (39.3 GB), 148 untouched nets with
   them, and its flow's extraction reads setup +6.4 ps at SS and hold +8.4 ps
-  at FF (runs/saturation_route_trial.rst). On that database check-final
-  (with the new chain lengths), cells, four-state, check-exceptions (the new
-  registers found by query, single-cycle on core_clk), check-views and the
-  LEF comparison with release 1.1 (222 pins, outline) pass; scan-shift,
-  clock-report and buffer-report were not run on it (runs/release_1_2.rst,
-  runs/sat_c_excerpt.txt).
+  at FF (runs/saturation_route_trial.rst);
+- release 1.2's sign-off configuration on the database of run sat_d (make
+  at commit 894908f, new flops stitched into short chain links): SIGNOFF
+  PASS fulmar_rzf_eco, 29 passed, frozen included (407 cells added, none
+  removed, resized or moved, 984 nets routed again), and every own script
+  passed on it: check-final, clock-report, buffer-report, check-exceptions
+  (the new registers found by query, single-cycle on core_clk), check-views,
+  cells, scan-shift (chains of 2,178, 2,174, 2,174, 2,176, 2,177, 2,178,
+  2,179 and 75 flops) and four-state, and the LEF comparison with release
+  1.1 (runs/release_1_2.rst, runs/sat_d_signoff_excerpt.txt).
 
 Open, none of which the sign-off judges:
-- release 1.2 is not signed off: the sign-off of sat_c's database failed
-  on the slew of two scan inputs behind new flops (fixed in the stage, not
-  yet routed and signed off), and the one `make signoff RECORD=1` from an
-  empty build folder that measures the goals has not been run to its end
-  (one was started at commit 20bbc1e and stopped in the base flow's routing
-  once sat_c's slew misses were read); the router
-  stops once in its third pass on a pin of an untouched scan-enable net
-  (DRT-1231), whose wire the stage now takes off before routing, and why
-  the pin has no access point there was not traced; the timing ECO of
-  release 1.1 still only swaps cells;
+- release 1.2's release run: the one `make signoff RECORD=1` from an empty
+  build folder that measures its goals has not been run to its end (one was
+  started at commit 20bbc1e and stopped in the base flow's detailed routing
+  once sat_c's slew misses were read); the router stops in its third pass
+  on pins of untouched scan nets (DRT-1231, two pins so far), whose wires
+  the stage now takes off before routing, and why those pins have no
+  access point there was not traced; the timing ECO of release 1.1 still
+  only swaps cells;
 - the bench of release 1.2 cannot isolate the imaginary-part flags of N3, N4
   and N5, never lands a rounded value exactly on a range's end, and checks
   the four-cycle promise only loosely (runs/release_1_2.rst);

@@ -46,6 +46,21 @@ def clock_to_output(path):
     return arcs
 
 
+def scan_enable_timed(name, lines):
+    """The shift constraints must time scan_en against both clocks, never hold it."""
+    port = re.compile(r"\bscan_en\b")
+    held = [line for line in lines if line.startswith("set_case_analysis") and port.search(line)]
+    delays = [line for line in lines if line.startswith("set_input_delay") and port.search(line)]
+    missing = [f"{clock} {bound}" for clock in ("core_clk", "cfg_clk") for bound in ("-max", "-min")
+               if not any(re.search(rf"\b{clock}\b", line) and bound in line for line in delays)]
+    if held or missing:
+        print(f"check_views: FAIL  {name}: scan_en held by {len(held)} case analysis lines, "
+              f"input delay missing for {', '.join(missing) or 'none'}")
+        return 1
+    print(f"check_views: PASS  {name}: scan_en timed with {len(delays)} input delays, no case analysis")
+    return 0
+
+
 def main():
     views = Path(sys.argv[1])
     models = {}
@@ -78,6 +93,8 @@ def main():
             print(f"check_views: FAIL  {path.name}: {len(sourced)} lines read other files, {len(clocks)} clocks")
         else:
             print(f"check_views: PASS  {path.name}: flat, {len(lines)} lines, clocks core_clk and cfg_clk")
+        if mode == "shift":
+            failures += scan_enable_timed(path.name, lines)
 
     unordered = 0
     for key, slow in sorted(models["SS"].items()):

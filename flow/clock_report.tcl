@@ -68,14 +68,14 @@ proc ::sta::set_slew_limit_cell {cell min_max slew} {
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
-# so in shift the gates' SE pins are freed and only the flops' SE pins are
-# held; the gates are open in shift either way
+# The shift mode times scan_en rather than holding it. Hold the flops' SE
+# pins at 1, so that the report sees the shift paths alone, and leave the
+# gates' SE pins free: OpenSTA passes no rising edge through a clock gate
+# whose SE is held at 1, and the gates are open in shift either way
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
   set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
   set_case_analysis 1 $scan_enables
-  note "shift: scan_en freed and [llength $scan_enables] flop SE pins held at 1, since OpenSTA stops the rising edge at a clock gate with SE held at 1"
+  note "shift: [llength $scan_enables] flop SE pins held at 1 and the clock gates' SE pins left free, since OpenSTA stops the rising edge at a clock gate with SE held at 1"
 }
 if {$spef eq "" || ![file exists $spef]} {
   note "no SPEF for $corner, so parasitics are estimated from placement (estimate_parasitics -placement)"

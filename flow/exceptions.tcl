@@ -285,7 +285,7 @@ foreach {group ends_of_group} $groups {
         lappend path_pins [sta::path_property $point pin]
       }
     }
-    # In shift mode the held scan enable turns every scan flop to its scan
+    # Where a mode holds a flop's scan enable at 1, the flop takes its scan
     # input, so a functional path may go untimed without any exception
     set missing 0
     set held 0
@@ -299,7 +299,7 @@ foreach {group ends_of_group} $groups {
       if {$missing <= 10} { fail "$group $role: no timed path to [get_full_name $pin]" }
     }
     if {$missing > 10} { fail "$group $role: [expr {$missing - 10}] more endpoints without a timed path" }
-    if {$held} { note "$group $role: $held endpoints untimed, held by scan_en = 1 in mode $mode" }
+    if {$held} { note "$group $role: $held endpoints untimed, their scan enable held at 1 in mode $mode" }
     set group_held [expr {max($group_held, $held)}]
     set worst_text [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
     dict set summary $group $role $worst_text

@@ -92,8 +92,9 @@ check-views:
 	  | grep "^check_views:"
 	python3 flow/check_views.py $(VIEWS_DIR) 2>&1 | tee -a $(VIEWS_LOGS)/check_views.log
 
-# The model comparison must fail when the SS and FF models trade places, and
-# the abstract check on an OBS rectangle in the keep-out
+# The model comparison must fail when the SS and FF models trade places, the
+# shift SDC check on a copy that holds scan_en by case analysis, and the
+# abstract check on an OBS rectangle in the keep-out
 VIEWS_BAD ?= build/views_bad
 check-views-bad-input:
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/keep_out $(VIEWS_LOGS)
@@ -104,6 +105,14 @@ check-views-bad-input:
 	@if python3 flow/check_views.py $(VIEWS_BAD); then \
 	  echo "check-views-bad-input: the check passed swapped corners"; exit 1; fi
 	@echo "check-views-bad-input: the check failed on swapped corners, as it must"
+	@mkdir -p $(VIEWS_BAD)/scan_en
+	@for file in $(abspath $(VIEWS_DIR))/*.lib $(abspath $(VIEWS_DIR))/fulmar_rzf_func.sdc; do ln -s $$file $(VIEWS_BAD)/scan_en/; done
+	@{ cat $(VIEWS_DIR)/fulmar_rzf_shift.sdc; echo "set_case_analysis 1 [get_ports {scan_en}]"; } > $(VIEWS_BAD)/scan_en/fulmar_rzf_shift.sdc
+	@if python3 flow/check_views.py $(VIEWS_BAD)/scan_en > $(VIEWS_LOGS)/check_views_scan_en.log 2>&1; then \
+	  echo "check-views-bad-input: the check passed a shift SDC that holds scan_en"; exit 1; fi
+	@grep -q "^check_views: FAIL  fulmar_rzf_shift.sdc: scan_en held by 1 case analysis" $(VIEWS_LOGS)/check_views_scan_en.log || \
+	  { echo "check-views-bad-input: the check failed, but not on the held scan_en"; exit 1; }
+	@echo "check-views-bad-input: the check failed on a shift SDC that holds scan_en, as it must"
 	@for file in $(abspath $(VIEWS_DIR))/*.lib $(abspath $(VIEWS_DIR))/*.sdc; do ln -s $$file $(VIEWS_BAD)/keep_out/; done
 	@awk -v keep=$(KEEP_OUT_UM) '{ print } /^ *SIZE / { width = $$2; height = $$4 } \
 	  /^ *OBS *$$/ { x = width - keep / 2; y = height - keep / 2; \

@@ -52,12 +52,12 @@ reason = "each asynchronous reset input enters a two-stage reset synchronizer in
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cross_req", "u_regs.u_cfg_reset.u_sync.q"]
-reason = "the cfg_clk request toggle and the cfg_clk domain's reset state enter two-stage synchronizers in the core_clk domain"
+reason = "the cfg_clk request level of the four-phase handshake and the cfg_clk domain's reset state enter two-stage synchronizers in the core_clk domain"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cross_ack"]
-reason = "the core_clk acknowledge toggle enters a two-stage synchronizer in the cfg_clk domain"
+reason = "the core_clk acknowledge level of the four-phase handshake enters a two-stage synchronizer in the cfg_clk domain"
 
 [[crossing]]
 scheme = "qualified"

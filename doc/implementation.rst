@@ -11,10 +11,11 @@ Synthesis
 Synthesis is the ORFS Yosys flow, flat, with the slang frontend and ABC's
 speed script. ABC gets a delay target of 650 ps, the period less
 clock-to-output, setup, uncertainty, derate and about 150 ps of wire, because
-it sees none of them (run place_b). Flops and clock buffers are LVT. A flop
-whose input ABC found constant is replaced by that constant, so that no flop
-holds a constant on one die-wide tie net (flow/synth.tcl). The frozen RTL
-gives 117,751 cells with 15,303 flops (specification, section Size).
+it sees none of them (run place_b). Flops are LVT; the clock-tree stage
+builds its root and trunk buffers and every clock gate as SLVT and its leaf
+buffers as LVT. A flop whose input ABC found constant is replaced by that
+constant, so that no flop holds a constant on one die-wide tie net
+(flow/synth.tcl). The frozen RTL gives 117,751 cells with 15,303 flops (specification, section Size).
 
 Floorplan
 ---------
@@ -101,7 +102,8 @@ RC scaled by 0.75 (capacitance) and 0.82 (resistance), because route_b's
 estimate carried 1.35 times the extracted capacitance on the clock wires and
 read hold 21 to 28 ps better than extraction did (runs/correlation.rst).
 Slew and capacitance are repaired on the global routes, then setup to a
-42 ps margin and hold to 20 ps at all three corners.
+42 ps margin (GRT_SETUP_MARGIN) and hold at all three corners to an 8 ps
+margin (GRT_HOLD_MARGIN) with a 3% clock derate (HOLD_CLOCK_DERATE).
 
 Fill and decap cells of both Vt flavours are placed before detailed routing,
 so that the router sees them. Detailed routing runs on 12 threads, pinned so

@@ -202,15 +202,24 @@ core_rst_n  8 core_clk cycles     core_clk must run during the reset
 cfg_rst_n   4 cfg_clk cycles      cfg_clk must run during the reset
 ==========  ====================  ===========================================
 
-Assert both resets at power-up, because the core side of the register
-crossing is cleared by the cfg reset. The interface specification describes
+Assert both resets at power-up, and release core_rst_n no earlier than the
+end of cfg_rst_n's minimum length, because the core side of the register
+crossing is cleared by the cfg reset, two or three core_clk edges after it
+acts. Until a cfg reset acts, reg_ack can still complete the request in
+flight, so raise no new request before the fourth cfg_clk edge after the pin
+falls. The interface specification describes
 what each reset does alone.
 
 Port budgets
 ------------
 
-Every output comes from a register and every input goes to a register,
-except wout_ready (next section). The budgets are the time outside the block,
+Every output comes from a register. chin_data and reg_we, reg_addr and
+reg_wdata go to registers through their load enables. chin_valid passes the
+transfer logic (chin_valid and chin_ready) to chin_ready, the input word's
+full flag, the first-beat and load flags and the λ binding; reg_req passes
+the start logic to the register state machine and the hold registers' load
+enables; wout_ready is described in the next section. These paths are timed
+within the budgets below. The budgets are the time outside the block,
 which your neighbour must meet. They count from the block's mean register
 clock arrival, as above. The constraints drive every input from a
 BUFx2_ASAP7_75t_R and load every output with 4 fF, or 8 fF on wout_valid and
@@ -249,7 +258,7 @@ clock-to-output and the wire to the east edge. The rest belongs to the block,
 from the pin to the output-register enables. Because the weight-out registers
 are clocked ahead of the mean (about 20 ps in signoff_d) and their setup
 time is about 17 to 24 ps, the block's own share is the required time of
-its path less your 510 ps, not the nominal 470 ps.
+its path less your 510 ps.
 
 =========================  ==================================  ==========================
 figure                     value                               run
@@ -308,7 +317,7 @@ static IR drop at TT, VSS                          0.62% (4.31 mV of 0.7 V)     
 =================================================  ================================  =========
 
 The block's share of the IR drop is 3% of each rail, from its M7 pins to the
-cells at TT, and it uses 0.90% of it. Plan your grid so that its own drop
+cells at TT, and it uses 0.71% (VDD) and 0.62% (VSS) of it in signoff_d. Plan your grid so that its own drop
 down to the M7 pins, added to the block's 3%, stays within the chip's budget.
 The drop was computed with the supply fed at the 21 M7 pin shapes of each
 net.
@@ -373,7 +382,10 @@ For software:
 - Read it after a read of STATUS that counts your subbands as completed.
   For a subband whose first channel beat was taken after the last SUBBANDS
   write, that read sees every clamp of it. A subband still in flight at a
-  SUBBANDS write may or may not set bits after the write.
+  SUBBANDS write sets bits for its clamps from the write's edge on; those
+  before it may or may not. completed also counts subbands of the earlier
+  job that leave after the write, so wait for a STATUS read with remaining 0
+  and busy 0, which counts every subband of the job.
 - A set bit means that some result is no longer the zero-forcing solution
   (specification, section Operating range). Which inputs can clamp each
   point is given in the specification, section Narrowing points.

@@ -21,7 +21,7 @@ chin_valid        in    1      west   core_clk     channel beat offered
 chin_ready        out   1      west   core_clk     channel beat can be taken
 chin_data         in    48     west   core_clk     channel word
 wout_valid        out   1      east   core_clk     weight beat offered
-wout_ready        in    1      east   core_clk     weight beat can be taken; also stops the block
+wout_ready        in    1      east   core_clk     weight beat can be taken; also stops the lanes
 wout_data         out   64     east   core_clk     weight pair
 reg_req           in    1      north  cfg_clk      register request
 reg_we            in    1      north  cfg_clk      1 write, 0 read
@@ -73,9 +73,11 @@ wout_ready are both high. Once wout_valid is high, the block holds it and
 wout_data until the beat is transferred.
 
 wout_ready also controls the computation. Every edge with wout_ready low
-stops the block two edges later, whether a beat is waiting or not, and the
-block restarts in step when ready returns. Beats produced in those two edges
-wait in the skid buffer, so none is lost. The sink must therefore not wait for
+stops the lanes, the adder tree, the update unit, the reciprocal, the
+sequencer and channel-in two edges later, whether a beat is waiting or not,
+and they restart in step when ready returns. The register port and the
+weight-out pipeline behind the lanes run on, so weights already computed
+still reach the skid buffer and the port, and none is lost. The sink must therefore not wait for
 wout_valid before it raises wout_ready, and every low cycle, even between
 subbands, delays the computation by one cycle.
 
@@ -149,6 +151,9 @@ A bit is set within four core_clk cycles of its clamp, whatever wout_ready
 does. Take a subband whose first channel beat is taken after the last write
 to SUBBANDS. Once a read of STATUS counts it as completed, every read of
 SATURATION requested after that read sees every clamp of that subband.
+completed also counts subbands of the earlier job that leave after the
+write; a STATUS read with remaining 0 and busy 0 counts every subband of the
+job.
 
 SATURATION exists from release 1.2. Before it, 0x000C was an unused address
 and read 0, so software that probed it will now see the flags.
@@ -176,8 +181,8 @@ SUBBANDS write of 0                             no further subband starts; one a
 STATUS read and a change at one edge            the value before the edge is read
 SUBBANDS write and a clamp at one edge          the clamp is kept, and its bit is set after that edge
 SATURATION read and a bit setting at one edge   the value before the edge is read
-subband in flight at a SUBBANDS write           its clamps may or may not appear in SATURATION after the write;
-                                                the order is free
+subband in flight at a SUBBANDS write           its clamps from the write's edge on set their bits like any
+                                                other; those before it may or may not
 core reset with SATURATION bits set             SATURATION reads 0 once the reset has taken effect
 ==============================================  ================================================================
 
@@ -189,7 +194,9 @@ synchronized in their own domain by two register stages, so a reset takes
 effect two or three edges of its clock after the pin falls and ends two or
 three edges after it rises. Registered outputs follow one edge later. Both
 resets must be asserted at power-up, because the core side of the register
-crossing is cleared by the cfg reset.
+crossing is cleared by the cfg reset, which reaches it two or three core_clk
+edges after it acts. At power-up, release core_rst_n no earlier than the end
+of cfg_rst_n's minimum length.
 
 =============  ======================  ==========================================================================
 reset          minimum length          what it does alone
@@ -207,16 +214,20 @@ No port accepts a transfer while the logic behind it is in reset:
 - chin_ready and wout_valid stay low during a core reset, and chin_ready
   stays low after it until SUBBANDS is written with N above 0. SRAM contents
   are not cleared and are never read before they are written again.
-- A register request made during a cfg reset is not started, and is served
-  once that reset ends, as long as the host still holds reg_req.
+- Until a cfg reset acts, reg_ack can still complete the request in flight,
+  and at power-up it is undefined, so hold the request, and raise no new
+  request before the fourth cfg_clk edge after the pin falls. A request
+  raised from then on is not started during the reset, and is served once
+  that reset ends, as long as the host still holds reg_req.
 - A register request in flight when a core reset starts is acknowledged
   once. If the core domain had not yet carried it out, it waits and is
   carried out after the reset ends, so a write is applied after the reset
   clears the registers. If it had, a write is cleared by the reset. The host
   cannot tell which, so the order is free.
 - A register write in flight when a cfg reset starts may or may not be
-  applied in the core domain. The order is free, and it is never
-  acknowledged.
+  applied in the core domain, and is applied, if at all, before the reset
+  ends. The order is free. It is acknowledged only at an edge before the
+  reset acts.
 
 With both resets asserted together, both descriptions apply. The register
 crossing returns to idle whichever side is reset, whatever the state of the

@@ -55,7 +55,7 @@ p, r, x, q, w      Q2.14     16     per part
 s                  Q9.10     19     per part; wider range, because A can exceed 2
 λ                  U2.14     16     LAMBDA[15:0]
 d = Re(p^H s)      Q16.24    40     exact
-ρ = r^H r          U12.28    40     exact, below 2^35 as an integer; 1.0 at the start
+ρ = r^H r          U12.28    40     exact, at most 2^35 as an integer; 1.0 at the start
 α, β               U4.14     18     quotients
 accumulators       --        40     per part, at 2^-25 (lanes) or 2^-28 (update)
 =================  ========  =====  ====================================================
@@ -521,15 +521,19 @@ path                                           budget
 =============================================  ===============================================================
 core_clk period, setup and hold uncertainty    1017.2 ps, 30 ps, 8 ps, with 5% OCV derate
 cfg_clk period, setup and hold uncertainty     4069.0 ps, 120 ps, 8 ps
-channel-in ports                               410 ps outside, registered at the port
-weight-out ports                               510 ps outside, registered at the port
-wout_ready pin to the output register enables  about 470 ps inside, about 70 loads, no exception
+channel-in ports                               410 ps outside; chin_data to registers, chin_valid through
+                                               the transfer logic, chin_ready from a register
+weight-out ports                               510 ps outside; wout_valid and wout_data from registers
+wout_ready pin to the output register enables  the path's required time less 510 ps (440.9 ps at SS in
+                                               signoff_d), 69 register endpoints, no exception
 register port, both modes                      45% of the cfg_clk period outside
 shift mode, every other port                   40% of 10 ns outside
 drivers and loads                              BUFx2_ASAP7_75t_R at every input, 4 fF at every output,
                                                8 fF at weight-out
 static IR drop                                 3% a rail at the typical corner, with 3 mW for each SRAM
-Vt                                             LVT for flops and clock buffers, SLVT on at most 25% of cells
+Vt                                             LVT for flops and clock-tree leaf buffers, SLVT for the tree's
+                                               root and trunk buffers and every clock gate, SLVT on at most
+                                               25% of cells
 =============================================  ===============================================================
 
 Size

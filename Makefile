@@ -247,7 +247,7 @@ signoff-saturation:
 .PHONY: signoff-views signoff-own-checks signoff-base signoff-saturation
 signoff-views: $(if $(wildcard flow/views.mk),views)
 
-OWN_CHECKS := check-final clock-report buffer-report check-exceptions check-views cells scan-shift four-state
+OWN_CHECKS := check-final clock-report buffer-report check-exceptions scan-enable-report check-views cells scan-shift four-state
 signoff-own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \

@@ -456,12 +456,12 @@ column for the west lanes, and counts completed subbands.
 Clocks, resets and test
 -----------------------
 
-=======  ===========  ===========  ============
-mode     core_clk     cfg_clk      held
-=======  ===========  ===========  ============
-func     1017.2 ps    4069.0 ps    scan_en = 0
-shift    10,000 ps    10,000 ps    scan_en = 1
-=======  ===========  ===========  ============
+=======  ===========  ===========  ======================================================
+mode     core_clk     cfg_clk      scan_en
+=======  ===========  ===========  ======================================================
+func     1017.2 ps    4069.0 ps    held at 0
+shift    10,000 ps    10,000 ps    timed, 40% of the period outside against either clock
+=======  ===========  ===========  ======================================================
 
 The two clocks are asynchronous in both modes. The register crossing is a
 four-phase request and acknowledge, each side through a two-stage

@@ -1,6 +1,6 @@
 # fulmar_rzf exception check and hand-off views
 
-.PHONY: check-exceptions check-exceptions-bad-input views check-views check-views-bad-input abstract-placement
+.PHONY: check-exceptions check-exceptions-bad-input scan-enable-report scan-enable-report-bad-input views check-views check-views-bad-input abstract-placement
 
 VIEWS_INPUT ?= build/flow
 VIEWS_DIR ?= build/views
@@ -26,6 +26,37 @@ check-exceptions:
 	    echo "check-exceptions: a name in the $$mode constraints matches nothing"; status=1; fi; \
 	done; \
 	echo "check-exceptions: finished $$(date +%T), exit $$status"; exit $$status
+
+# scan_en to every SE pin of the scan flops and clock gates in the shift mode,
+# setup and hold, at SS, TT and FF, each corner in a session of its own
+SCAN_ENABLE_SDC ?=
+SCAN_ENABLE_CORNERS ?= slow typ fast
+scan-enable-report:
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "scan-enable-report: $(VIEWS_INPUT)/final.odb, corners $(SCAN_ENABLE_CORNERS), started $$(date +%T)"
+	@status=0; pids=""; logs=""; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	  log=$(VIEWS_LOGS)/scan_enable_$$corner.log; logs="$$logs $$log"; \
+	  SCAN_ENABLE_DB=$(VIEWS_INPUT)/final.odb SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_SPEF=$(EXCEPTIONS_SPEF) \
+	    SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) openroad -no_init -no_splash -threads 1 -exit flow/scan_enable.tcl \
+	    > $$log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^scan_enable:" $$logs; \
+	echo "scan-enable-report: finished $$(date +%T), exit $$status"; exit $$status
+
+# The report must fail on a shift SDC that leaves scan_en 9,990 ps of the
+# 10 ns period outside the block against core_clk
+scan-enable-report-bad-input:
+	@mkdir -p $(EXCEPTIONS_WORK) $(VIEWS_LOGS)
+	@{ cat constraints/shift.sdc; echo 'set_input_delay {*}$$core_outside -max 9990.0 -add_delay [get_ports scan_en]'; } \
+	  > $(EXCEPTIONS_WORK)/scan_en_late.sdc
+	@if $(MAKE) --no-print-directory scan-enable-report SCAN_ENABLE_CORNERS=slow SCAN_ENABLE_SDC=$(EXCEPTIONS_WORK)/scan_en_late.sdc \
+	  VIEWS_LOGS=$(VIEWS_LOGS)/scan_enable_bad > /dev/null 2>&1; then \
+	  echo "scan-enable-report-bad-input: the report passed scan_en arriving 9,990 ps late"; exit 1; fi
+	@grep -h "^scan_enable: FAIL  SS setup, core_clk, worst slack -" $(VIEWS_LOGS)/scan_enable_bad/scan_enable_slow.log || \
+	  { echo "scan-enable-report-bad-input: the report failed, but not on scan_en's setup against core_clk"; exit 1; }
+	@echo "scan-enable-report-bad-input: the report failed on a late scan_en, as it must"
 
 # The check must fail on a func SDC with a false path on one broadcast bit,
 # on one with a multicycle path on the registered ready, and on one whose

@@ -45,12 +45,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps each flop for its scan twin and stitches the chains by placement after synthesis"
 
-# Resets: each is synchronized in its own domain before it acts. Shift mode
-# only shifts the chains, so the reset entry is for the func mode alone
+# Resets: each is synchronized in its own domain before it acts. The shift
+# mode times scan_en rather than holding it, so the functional paths, the
+# resets' among them, exist in both modes
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each asynchronous reset input enters a two-stage reset synchronizer in the domain that it resets"
 
 # Register access: request and acknowledge cross through synchronizers, and

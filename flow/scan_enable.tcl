@@ -24,18 +24,9 @@ if {$corner ni {slow typ fast}} { stop "corner '$corner' is not slow, typ or fas
 read_db $database
 
 # Define this corner alone, as sign-off times one corner at a time
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set ::flow_corners [list $corner]
+source flow/tech.tcl
 set tag [dict get {slow SS typ TT fast FF} $corner]
-define_corners $corner
-foreach vt $::env(REPAIR_VT) {
-  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${tag}_nldm_*.lib*]] {
-    read_liberty -corner $corner $lib
-  }
-}
-foreach macro {fakeram_256x64 fakeram7_256x32} {
-  read_liberty -corner $corner $lib_dir/$macro.lib
-}
-read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*]
 if {$spef eq "" || ![file readable $spef]} { stop "no extracted parasitics for $database ('$spef')" }
 if {[catch {read_spef -corner $corner $spef} message]} { stop "read_spef $spef: $message" }
 set ::clock_tree_built 1

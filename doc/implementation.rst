@@ -59,7 +59,9 @@ its first gate. The chains are then stitched by location into eight chains,
 seven strips of core_clk flops and one chain of cfg_clk flops, each serpentine
 so that it starts and ends near the scan pins. The flow times scan_en against
 the shift clock only (6,000 ps), since the func mode holds it at 0 (run
-cts_a).
+cts_a). Sign-off times it in the shift mode, 40% of 10 ns outside against
+both clocks, setup and hold at every SE pin, and ``make scan-enable-report``
+gives its figures pin by pin.
 
 .. image:: ../runs/place_units.png
    :width: 100%

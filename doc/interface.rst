@@ -239,4 +239,7 @@ Scan
 In shift mode (scan_en high, both clocks at 100 MHz) the eight chains shift
 from scan_in[i] to scan_out[i], chains 0 to 6 on core_clk and chain 7 on
 cfg_clk. The chain length and the inversion through each SDFH cell are listed
-with the flow's scan report. In functional mode scan_en must be 0.
+with the flow's scan report. In functional mode scan_en must be 0. scan_en
+changes no earlier than an active edge of either clock and at most 4 ns after
+it, like the other scan inputs, and then settles at every SE pin within the
+6 ns before the next edge.

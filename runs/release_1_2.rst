@@ -242,3 +242,83 @@ without its closing brace; after the brace was added by hand it passed on
 all eight chains (1,138 s). The stage's writer is fixed in the commit that
 records this run, so sat_d's record file is the only one completed by hand.
 
+
+The release runs rel_a and rel_b
+--------------------------------
+
+Both are one ``make signoff RECORD=1`` from an empty build folder in a fresh
+clone of the repository, on 8-thread stages and 12-thread detailed routing,
+with the shift mode's constraints timing scan_en rather than holding it
+(commit ad893eb): 40% of the 10 ns period outside against core_clk and, by
+-add_delay, against cfg_clk, so that every SE pin of chains 0 to 7 and of the
+clock gates has a setup and a hold check. Before that commit no sign-off item
+timed the net: both modes held scan_en by case analysis.
+
+rel_a (commit ad893eb, 11,213 s) built both databases and ran every step.
+Both configurations failed on one item alone::
+
+    FAIL  crossings    8 of 9 items passed, 390 s
+            fail unlisted/shift: 2 crossings with no [[crossing]] entry: cfg_rst_n (asynchronous) to u_regs.u_cfg_reset.u_sync.stage1 (cfg_clk), core_rst_n (asynchronous) to u_core_reset.u_sync.stage1 (core_clk). ...
+    SIGNOFF FAIL fulmar_rzf (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL fulmar_rzf_eco (not signed off): 28 passed; failed: crossings; not applicable: antenna, rebuilt, levels, faults, record
+
+With scan_en free in the shift mode, the functional paths exist there too,
+the reset pins' paths into their synchronizers among them, and the reset
+entry of both configurations named the func mode alone. Commit 6daaec3
+lists it for both modes; ``signoff run signoff/fulmar_rzf.toml --only
+crossings`` on rel_a's base database then passed (1 passed). Every own
+script passed on both of rel_a's databases, the LEF comparison too, and its
+figures equal sat_d's (ECO) and signoff_d's (base) where the change does not
+reach them.
+
+What timing scan_en changes in the sign-off figures (rel_a, equal in
+rel_b):
+
+======================================  ==================  ==================
+figure, sign-off                        before (sat_d,      rel_a and rel_b
+                                        signoff_d)
+======================================  ==================  ==================
+setup, shift, SS / TT / FF (ECO)        +5,058.7 ps at SS   +3,871.0 / +4,442.8
+                                                            / +4,751.6 ps
+setup, shift, SS / TT / FF (base)       --                  +3,871.3 / +4,444.8
+                                                            / +4,752.0 ps
+hold, shift, SS / TT / FF (ECO)         +19.3 / +16.0 /     unchanged
+                                        +8.4 ps
+timed endpoints, ECO / base             62,200 / 62,128     77,526 / 77,436
+exceptions, ECO / base                  10 / 10             9 / 9
+excepted endpoints, ECO / base          496 / 472           31,148 / 31,088
+======================================  ==================  ==================
+
+The sign-off items that time scan_en are those of the check slack in the
+shift mode, setup/shift/SS, TT and FF and hold/shift/SS, TT and FF. The
+worst shift setup path at every corner now starts at scan_en (for
+example ``scan_en (input port clocked by cfg_clk)`` to
+``g_lane[0].u_lane.m1_real_b[0][32]$_DFF_P_`` at SS, 3.8710 ns, in
+build/signoff/fulmar_rzf_eco/timing/shift/SS/setup.rpt). The shift mode
+holds no case analysis any more, so the exceptions fall by one. The timed
+endpoints rise by the SE pins, 15,308 in the base and 15,326 in the ECO,
+which no mode timed before. The excepted endpoints rise by twice as many
+(30,616 and 30,652): scan_en is on both clocks now, so each SE pin is also
+reached from the other clock, under the crossings' bound of one core period
+and their hold false path.
+
+``make scan-enable-report`` (commit 4284093, run by hand on rel_a's
+databases, each corner in a session of its own with the flow's extraction):
+
+====================================  =======================  =======================  =======================
+scan_en, release 1.1 / release 1.2    SS                       TT                       FF
+====================================  =======================  =======================  =======================
+SE pins timed                         15,308 / 15,326          15,308 / 15,326          15,308 / 15,326
+latest SE pin inside the block        1,998.4 / 1,998.5 ps     1,452.8 / 1,452.9 ps     1,148.4 / 1,148.5 ps
+setup slack, one clock                +3,914.2 / +3,912.1 ps   +4,471.5 / +4,469.8 ps   +4,780.5 / +4,779.0 ps
+setup slack, across the clocks        +3,871.3 / +3,871.0 ps   +4,444.8 / +4,442.8 ps   +4,752.0 / +4,751.6 ps
+hold slack, core_clk                  +70.0 / +70.4 ps         +40.6 / +41.1 ps         +28.9 / +29.4 ps
+hold slack, cfg_clk (chain 7)         +1,148.5 / +1,158.8 ps   +847.0 / +855.0 ps       +676.2 / +683.0 ps
+====================================  =======================  =======================  =======================
+
+The report fails on a shift SDC that gives scan_en 9,990 ps outside
+(``make scan-enable-report-bad-input``: SS setup, core_clk, worst slack
+-2,075.8 ps), and check-views fails on a shift SDC that holds scan_en by
+case analysis (``make check-views-bad-input`` on rel_a's ECO views:
+``fulmar_rzf_shift.sdc: scan_en held by 1 case analysis lines``). scan_en
+meets its 6 ns with at least 3.87 ns to spare, so no repair was needed.

@@ -234,6 +234,8 @@ reg_req, reg_we, reg_addr, reg_wdata,          cfg_clk   1,831.1 ps (45%)  4,500
 reg_ack, reg_rdata
 scan_in[6:0], scan_out[6:0]                    core_clk  406.9 ps (40%)    4,000 ps (40%)  0
 scan_in[7], scan_out[7]                        cfg_clk   1,627.6 ps (40%)  4,000 ps (40%)  0
+scan_en                                        core_clk  held at 0         4,000 ps (40%)  0
+                                               cfg_clk
 =============================================  ========  ================  ==============  ===
 
 The same figure applies to the inputs and the outputs of a group. For an input
@@ -296,9 +298,29 @@ chain   clock     flops  scan_out against the bit shifted in
 The lengths come from the scan chain file of signoff_d
 (build/flow/scan_chains.json), which also lists every flop in shift order.
 The scan flops have only a QN output, so a chain inverts once at every flop,
-and a chain of odd length returns the inverse of its input. scan_en fans out
-to about 15,300 flops, and the flow bounds its delay to 6,000 ps. Give it
-6 ns to settle after each change before the next active clock edge.
+and a chain of odd length returns the inverse of its input.
+
+scan_en fans out to the SE pin of every scan flop and clock gate (15,308 in
+release 1.1, 15,326 in release 1.2). The shift mode times it like the other
+shift inputs, 40% of the 10 ns period outside against core_clk and against
+cfg_clk, which leaves 6 ns inside for setup, and a minimum of 0 for hold; the
+shift SDC of the views carries both. Give it 6 ns to settle after each change
+before the next active edge of either clock, and change it no earlier than
+that edge. Sign-off times it at SS, TT and FF on both databases; the report
+of every SE pin (``make scan-enable-report``, runs rel_a and rel_b) reads:
+
+=======================================  ==========================  ==========================
+figure, release 1.1 / release 1.2        SS                          FF
+=======================================  ==========================  ==========================
+latest SE pin, inside the block          1,998.4 / 1,998.5 ps        1,148.4 / 1,148.5 ps
+setup slack, worst                       +3,871.3 / +3,871.0 ps      +4,771.3 / +4,771.1 ps
+hold slack, worst (core_clk)             +70.0 / +70.4 ps            +28.9 / +29.4 ps
+hold slack, worst (cfg_clk, chain 7)     +1,148.5 / +1,158.8 ps      +676.2 / +683.0 ps
+=======================================  ==========================  ==========================
+
+The setup figures are those of paths launched on one clock and captured on
+the other, which the crossings' bound of one core period (10 ns in shift)
+times; paths on one clock have more slack (+3,914.2 / +3,912.1 ps at SS).
 
 Power and IR drop
 -----------------
@@ -369,9 +391,8 @@ Release 1.2: the SATURATION register
 
 Release 1.2 adds one read-only register, SATURATION at 0x000C, and changes
 nothing else that a chip or its software sees. It is made as a functional
-ECO on release 1.1's routed database. Its sign-off configuration passed on
-the database of run sat_d; its release run has not been made, so release
-1.1 stays the design to integrate (see the README for its state).
+ECO on release 1.1's routed database, and is signed off in the release run
+rel_b (see the README for its state).
 
 For software:
 
@@ -395,12 +416,12 @@ For software:
 For the chip: the outline, the pins and their order, the supply pins, the
 keep-out and every cell of release 1.1 stay where they were; the ECO's LEF
 has release 1.1's outline and its 222 pins with their shapes
-(``make saturation-lef``, run sat_d). The ECO adds 407 cells, routes 984
+(``make saturation-lef``, run rel_b). The ECO adds 407 cells, routes 984
 nets again and keeps the scan chains on their ports, with the lengths of
 chains 0 to 6 now 2,178, 2,174, 2,174, 2,176, 2,177, 2,178 and 2,179 flops.
 Its timing models, netlist, SPEF and SDC change with it: take the views of
 build/saturation/views/ (``make saturation-views``) for a chip with release
 1.2. The clock, timing and power figures above are release 1.1's. In
-run sat_d's sign-off the ECO's database has setup +6.3 ps at SS, hold
+run rel_b's sign-off the ECO's database has setup +6.3 ps at SS, hold
 +19.3, +16.0 and +8.4 ps at SS, TT and FF, and 86.00 mW at TT
 (runs/release_1_2.rst).

@@ -60,6 +60,8 @@ sat_c        (e)      eco      +6.4       0            +8.4    --        0    23
 sat_c_so     (e)      signoff  +6.4       0            +8.4    --        0    232.0 x 165.8 um  release_1_2.rst
 sat_d        (e)      eco      +6.3       0            +8.4    --        0    232.0 x 165.8 um  saturation_route_trial.rst
 sat_d_so     (e)      signoff  +6.3       0            +8.4    --        0    232.0 x 165.8 um  release_1_2.rst
+rel_a        (e)      signoff  +6.3       0            +8.4    --        0    232.0 x 165.8 um  release_1_2.rst
+rel_b        (e)      signoff  +6.3       0            +8.4    --        0    232.0 x 165.8 um  release_1_2.rst
 ===========  =======  =======  =========  ===========  ======  ========  ===  ================  =============
 
 (a) an intermediate version of the update unit's pipelining with the tree of
@@ -109,7 +111,12 @@ as make ran it, and sat_c_so its sign-off without --record (SIGNOFF FAIL on
 two slew pins and the missing record row). sat_d is make at commit 894908f,
 which stitches the new flops into short chain links, and sat_d_so its
 sign-off with --record (SIGNOFF PASS fulmar_rzf_eco, 29 passed), which
-wrote the ECO configuration's rows of runs/signoff.csv.
+wrote the ECO configuration's rows of runs/signoff.csv. rel_a and rel_b
+are release 1.2's release runs, each one make signoff RECORD=1 from an
+empty build folder, at commits ad893eb (SIGNOFF FAIL on the reset crossing
+in the shift mode, both configurations) and 6daaec3; their rows give the
+ECO configuration's sign-off figures, and rel_b's --record renewed
+runs/signoff.csv for both configurations.
 
 place.png is the layout picture of place_e, place_units.png that of place_g
 coloured by unit, final.png that of eco_c (release 1.0) and final_1_1.png

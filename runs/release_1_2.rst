@@ -322,3 +322,69 @@ The report fails on a shift SDC that gives scan_en 9,990 ps outside
 case analysis (``make check-views-bad-input`` on rel_a's ECO views:
 ``fulmar_rzf_shift.sdc: scan_en held by 1 case analysis lines``). scan_en
 meets its 6 ns with at least 3.87 ns to spare, so no repair was needed.
+
+rel_b (commit 6daaec3) is the release run of release 1.2: the reset
+entry of both configurations covers the shift mode, and make's own checks
+include scan-enable-report. Its stages, each once (seconds):
+
+======================================  =======  ======================================  =======
+release 1.1's database                  s        release 1.2's ECO and the sign-offs     s
+======================================  =======  ======================================  =======
+synth                                   308      placement (saturation_eco)              147
+floorplan, power, scan                  128      routing, one session, 38.9 GB           1,458
+global_place                            432      final stage, GDS                        263
+place                                   154      ECO sign-off (-j 6, beside the base's)  2,362
+stitch                                  167      ECO views, own checks (beside)          532, 1,170
+cts                                     710      ECO clock and buffer reports            178
+global_route                            1,115    base views, sign-off (-j 6)             477, 2,302
+route (12 threads, 39.3 GB)             2,533    base own checks                         1,316
+eco, final, gds                         481
+======================================  =======  ======================================  =======
+
+The whole ``make signoff RECORD=1`` took 11,758 s, against the goal of
+five hours (18,000 s). Release 1.1's database is the same as rel_a's
+(final.v and final.def equal byte for byte, dates aside) and has
+signoff_d's sign-off figures, and the ECO's routing needed one session:
+the two DRT-1231 pins of earlier runs are taken up before routing. Both
+sign-offs::
+
+    SIGNOFF PASS fulmar_rzf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fulmar_rzf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with --record renewing runs/signoff.csv for both configurations. Every
+own script passed on both databases, and the LEF comparison too, among
+them (abridged)::
+
+    check: all passed
+    exceptions: PASS  broadcast: 32 starts, 128 endpoints, single-cycle on core_clk, no exception
+    scan_enable: FF: 15326 SE pins of scan flops and clock gates, 0 failures
+    check_views: PASS  fulmar_rzf_shift.sdc: scan_en timed with 4 input delays, no case analysis
+    scan-shift: PASS on build/saturation/final.v in 679 s
+    four-state: PASS on build/saturation/final.v in 29 s
+    scan-shift: PASS on build/flow/final.v in 724 s
+    four-state: PASS on build/flow/final.v in 32 s
+    lef_compare: PASS  pins: 222 pins with 262 shapes, each as in the reference
+
+The excerpt is runs/rel_b_signoff_excerpt.txt. Release 1.2's goals against
+release 1.1's:
+
+=====================================  ==================  ==================================  ======
+goal                                   release 1.1         release 1.2 (rel_b)                 status
+                                       (signoff_d)
+=====================================  ==================  ==================================  ======
+SIGNOFF PASS of both configurations,   SIGNOFF PASS        ECO: 29 passed; base: 28 passed;    met
+frozen included; every own script                          every own script passed
+setup at SS at least +5.0 ps, both     +8.3 ps             +6.3 ps (func), +3,871.0 ps         met
+modes                                                      (shift, scan_en)
+hold at SS, TT, FF at least +6.0 ps    +19.5, +16.1,       +19.3, +16.0, +8.4 ps               met
+                                       +8.34 ps
+power at TT at most 86.45 mW           85.95 mW            86.00 mW                            met
+cells added at most 720, none          --                  407 (311 logic, 96 hold             met
+removed, resized or moved                                  buffers); 0, 0, 0
+nets routed again at most 5,000        --                  984                                 met
+whole make signoff within 5 hours      12,473 s            11,758 s                            met
+                                       (1.1 alone)
+=====================================  ==================  ==================================  ======
+
+make picture-saturation on rel_a's ECO database, which equals rel_b's (final.v and
+final.def, dates aside), draws runs/final_1_2.png byte for byte as on sat_d's.

@@ -16,24 +16,28 @@ but power. The lock check was not applicable in that run because its
 checkout stood outside the project's folder; `signoff lock` on this checkout
 passes.
 
-**Release 1.2 passes its sign-off configuration, and its release run has
-not been made.** It adds one read-only register, SATURATION at 0x000C, which
-tells software which narrowing points have clamped (interface
-specification, section SATURATION): bit n-1 for point Nn, sticky until a
-SUBBANDS write or a core reset, complete for a subband once a STATUS read
-counts it; 0x000C read 0 before release 1.2 (integration guide, section
-Release 1.2). It is made as a functional ECO on release 1.1's routed
-database: rtl/, tb/ and the base flow stay as released, the RTL, bench,
-model and vector change is eco/saturation.patch, and the ECO's stages and
-sign-off configuration (signoff/fulmar_rzf_eco.toml) are in place. make at
-commit 894908f built the ECO's database on release 1.1's (run sat_d), and
-`make saturation-signoff RECORD=1` on it ended `SIGNOFF PASS fulmar_rzf_eco:
-29 passed; not applicable: antenna, rebuilt, levels, faults, record`
-(2,596 s), which wrote the configuration's first rows to runs/signoff.csv;
-every own script passed on that database. The goals of release 1.2 are to
-be measured in one `make signoff RECORD=1` from an empty build folder,
-which has not been run to its end, so release 1.1 stays the released design
-(see What is closed and what is open).
+**Release 1.2 is signed off.** One `make signoff RECORD=1` from an empty
+build folder on commit 6daaec3 (run rel_b) built release 1.1's database and
+the ECO's on it, signed off both and ran every own script on both in
+11,758 s. It ended `SIGNOFF PASS fulmar_rzf_eco: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS fulmar_rzf: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+and every own script passed on both databases; release 1.2 meets every goal
+(runs/release_1_2.rst). The commits after 6daaec3 change documents and run
+records only, and let scan-enable-report load its corner through
+flow/tech.tcl, which gave the same figures on the same databases.
+Release 1.2 adds one read-only register, SATURATION at 0x000C, which tells
+software which narrowing points have clamped (interface specification,
+section SATURATION): bit n-1 for point Nn, sticky until a SUBBANDS write or a
+core reset, complete for a subband once a STATUS read counts it; 0x000C read
+0 before release 1.2 (integration guide, section Release 1.2). It is made as
+a functional ECO on release 1.1's routed database: rtl/, tb/ and the base
+flow stay as released, the RTL, bench, model and vector change is
+eco/saturation.patch, and the ECO's stages and sign-off configuration
+(signoff/fulmar_rzf_eco.toml) are in place. From commit ad893eb the shift
+mode times scan_en, 40% of the 10 ns period outside against both clocks, in
+place of holding it, so that sign-off checks setup and hold at every SE pin
+(integration guide, section Scan).
 
 ## Releases
 
@@ -41,7 +45,7 @@ which has not been run to its end, so release 1.1 stays the released design
 |---|---|---|---|---|
 | 1.0 | 446db15 | flow of b6e69ef, RTL ec0bf7e | signoff_b; release run release_1.0: `SIGNOFF PASS fulmar_rzf: 29 passed` (3,062 s, runs/signoff.rst) | released, signed off |
 | 1.1 | 95ccb7a | flow of 95ccb7a, RTL ec0bf7e | signoff_d: `SIGNOFF PASS fulmar_rzf: 27 passed` (2,289 s, runs/release_1_1.rst); first run signoff_c failed on one port register's skew | released, signed off; power goal missed |
-| 1.2 | -- | release 1.1's database, ECO of eco/saturation.patch | sat_d (make at 894908f, sign-off with --record): `SIGNOFF PASS fulmar_rzf_eco: 29 passed` (2,596 s, runs/release_1_2.rst); sat_c failed on two slew pins | in progress: release run not made |
+| 1.2 | 6daaec3 | release 1.1's database, ECO of eco/saturation.patch | rel_b: `SIGNOFF PASS fulmar_rzf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS fulmar_rzf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (11,758 s for the whole make signoff, runs/release_1_2.rst); rel_a (ad893eb) failed on the reset crossing's shift mode, sat_c on two slew pins | released, signed off |
 
 To rebuild a release, check out its commit (tagged release-1.0 and
 release-1.1 where the tags are present) and run `make signoff RECORD=1` with
@@ -90,21 +94,21 @@ default activity; power recovery by repair_timing: -0.4% of the
 combinational power at default activity), not routed (runs/release_1_1.rst,
 section Power trials).
 
-Release 1.2's goals, each to be measured in one `make signoff RECORD=1`
-from an empty build folder, which builds both databases and signs off both
-configurations. None is measured that way yet; the column sat_d gives the
-sign-off figures of the ECO's database as make built it at commit 894908f
-(runs/release_1_2.rst).
+Release 1.2's goals, each measured in one `make signoff RECORD=1` from an
+empty build folder (run rel_b, commit 6daaec3), which builds both databases
+and signs off both configurations (runs/release_1_2.rst). The shift mode
+times scan_en from commit ad893eb, so its setup slack is now that of
+scan_en's paths.
 
-| goal | 1.1 (signoff_d) | 1.2, sat_d's sign-off | status |
+| goal | 1.1 (signoff_d) | 1.2 (rel_b) | status |
 |---|---|---|---|
-| SIGNOFF PASS of the ECO's configuration (frozen check included) and of the base configuration, whose record check passes against signoff_d; every own script on the ECO's database | base: SIGNOFF PASS again at this commit (run base_1_2) | ECO: SIGNOFF PASS, 29 passed; every own script passed | open: not in one release run |
-| setup slack at SS at least +5.0 ps, both modes | +8.3 ps | +6.3 ps (func), +5,058.7 ps (shift) | open: not in one release run |
-| hold slack at SS, TT and FF at least +6.0 ps, both modes | +8.34 ps (FF) | +19.3, +16.0, +8.4 ps, both modes | open: not in one release run |
-| power at TT on the workload at most 86.45 mW | 85.95 mW | 86.00 mW | open: not in one release run |
-| cells added at most 720 (twice the plan's estimate of 360, under 1,000); none of release 1.1's moved or removed | -- | 407 added (311 logic, 96 hold buffers), 0 removed, resized or moved | open: not in one release run |
-| nets routed again at most 5,000 | -- | 984 | open: not in one release run |
-| the whole `make signoff` within five hours | 12,473 s (release 1.1 alone) | not run; stage times of sat_d: placement 185 s, routing 1,904 + 2,257 s (two sessions), final 366 s, sign-off 2,596 s | open |
+| SIGNOFF PASS of the ECO's configuration (frozen check included) and of the base configuration; every own script on both databases | SIGNOFF PASS (signoff_d) | ECO: SIGNOFF PASS, 29 passed; base: SIGNOFF PASS, 28 passed; every own script passed on both | met |
+| setup slack at SS at least +5.0 ps, both modes | +8.3 ps (func) | +6.3 ps (func), +3,871.0 ps (shift) | met |
+| hold slack at SS, TT and FF at least +6.0 ps, both modes | +19.5, +16.1, +8.34 ps | +19.3, +16.0, +8.4 ps, both modes | met |
+| power at TT on the workload at most 86.45 mW | 85.95 mW | 86.00 mW | met |
+| cells added at most 720 (twice the plan's estimate of 360, under 1,000); none of release 1.1's moved or removed | -- | 407 added (311 logic, 96 hold buffers), 0 removed, resized or moved | met |
+| nets routed again at most 5,000 | -- | 984 | met |
+| the whole `make signoff` within five hours | 12,473 s (release 1.1 alone) | 11,758 s (release 1.1's flow 6,037 s, the ECO's placement and routing 1,621 s, both sign-offs and own checks beside each other 4,100 s) | met |
 
 <img src="runs/final_1_1.png" width="800" alt="routed layout">
 
@@ -124,7 +128,10 @@ Figures come from the runs named in the last column, listed in
 flow and sign-off figures come from run signoff_d, one `make signoff
 RECORD=1` from an empty build folder on the flow of commit 95ccb7a (RTL
 frozen at ec0bf7e), and the own checks from the same run. Release 1.0's
-table is in runs/signoff.rst.
+table is in runs/signoff.rst. Release 1.2's figures (run rel_b) are in its
+goals table above; they differ from these where the ECO reaches (setup
++6.3 ps at SS, power 86.00 mW, 118,069 placed cells, chains of up to 2,179
+flops) and in the shift mode, which times scan_en from commit ad893eb.
 
 | target | required | measured | status | run |
 |---|---|---|---|---|
@@ -182,17 +189,23 @@ Closed:
   scan stitching, clock trees, routing, the timing ECO, the GDS and the
   hand-off views; `make signoff` from an empty build folder;
 - the sign-off: SIGNOFF PASS for release 1.0 in run signoff_b
-  (runs/signoff.rst, runs/closure.rst) and for release 1.1 in run signoff_d
-  (runs/release_1_1.rst), every check passed or not applicable;
+  (runs/signoff.rst, runs/closure.rst), for release 1.1 in run signoff_d
+  (runs/release_1_1.rst) and for release 1.2 and its base in run rel_b
+  (runs/release_1_2.rst), every check passed or not applicable;
 - release 1.1: scan chains ordered along the clock trees, the clock gates
   placed at their sinks, delay and hold buffers from 18,931 to 821, the mean
   arrival at SS from 400.3 to 315.4 ps and the skew from 91.6 to 59.9 ps,
   wout_ready's slack from +6.5 to +100.5 ps (runs/release_1_1.rst);
 - the project's own checks on the final netlist and database: check-final,
   clock-report (SS, TT and FF, by clock gate, with the clock network's
-  power), buffer-report, check-exceptions, check-views (which fails on any
-  shape in the abstract's keep-out), cells, scan-shift and four-state, each
-  with a bad-input target;
+  power), buffer-report, check-exceptions, scan-enable-report, check-views
+  (which fails on any shape in the abstract's keep-out and on a shift SDC
+  that holds scan_en), cells, scan-shift and four-state, each with a
+  bad-input target;
+- scan_en under sign-off: the shift mode times it against both clocks,
+  40% of 10 ns outside, and the shift SDC of the views carries that; at
+  every SE pin it settles within 2.0 ns at SS with at least +3,871 ps of
+  setup slack and +28.9 ps of hold slack at FF (runs/release_1_2.rst);
 - the abstract leaves the keep-out free on every layer, and a placement run
   records what a chip's placer reports there (runs/abstract_keepout.rst);
 - the integration guide (doc/integration.rst) and the implementation notes
@@ -221,25 +234,26 @@ Closed:
   violation in five passes and 2,336 s (39.3 GB), 148 untouched nets with
   them, and its flow's extraction reads setup +6.4 ps at SS and hold +8.4 ps
   at FF (runs/saturation_route_trial.rst);
-- release 1.2's sign-off configuration on the database of run sat_d (make
-  at commit 894908f, new flops stitched into short chain links): SIGNOFF
-  PASS fulmar_rzf_eco, 29 passed, frozen included (407 cells added, none
-  removed, resized or moved, 984 nets routed again), and every own script
-  passed on it: check-final, clock-report, buffer-report, check-exceptions
-  (the new registers found by query, single-cycle on core_clk), check-views,
-  cells, scan-shift (chains of 2,178, 2,174, 2,174, 2,176, 2,177, 2,178,
-  2,179 and 75 flops) and four-state, and the LEF comparison with release
-  1.1 (runs/release_1_2.rst, runs/sat_d_signoff_excerpt.txt).
+- release 1.2's release run rel_b (commit 6daaec3): one `make signoff
+  RECORD=1` from an empty build folder built release 1.1's database and the
+  ECO's on it (407 cells added, none removed, resized or moved, 984 nets
+  routed again, routing in one session), signed off both configurations
+  (SIGNOFF PASS each, the ECO's with its frozen check and goals) and ran
+  every own script on both databases, with the LEF comparison, in 11,758 s
+  (runs/release_1_2.rst, runs/rel_b_signoff_excerpt.txt).
 
 Open, none of which the sign-off judges:
-- release 1.2's release run: the one `make signoff RECORD=1` from an empty
-  build folder that measures its goals has not been run to its end (one was
-  started at commit 20bbc1e and stopped in the base flow's detailed routing
-  once sat_c's slew misses were read); the router stops in its third pass
-  on pins of untouched scan nets (DRT-1231, two pins so far), whose wires
-  the stage now takes off before routing, and why those pins have no
-  access point there was not traced; the timing ECO of release 1.1 still
-  only swaps cells;
+- the router's DRT-1231 stops in release 1.2's ECO routing: two pins of
+  untouched scan nets had no access point in earlier runs, and the stage
+  takes their wires off before routing (flow/saturation_take_up.txt), so
+  rel_a and rel_b routed in one session; why those pins lose their access
+  points was not traced; the timing ECO of release 1.1 still only swaps
+  cells;
+- scan_en in the flow: constraints/flow.sdc times it against core_clk only,
+  so no layout stage repairs hold from scan_en into chain 7's SE pins;
+  sign-off times them (+683.0 ps at FF in rel_a), and the scan shift
+  simulation is zero-delay with scan_en held at 1, so it does not cover a
+  change of scan_en;
 - the bench of release 1.2 cannot isolate the imaginary-part flags of N3, N4
   and N5, never lands a rounded value exactly on a range's end, and checks
   the four-cycle promise only loosely (runs/release_1_2.rst);
@@ -288,9 +302,9 @@ sign-off, the same branch applies eco/saturation.patch to a copy of the
 sources (`make saturation-source`) and runs the same checks of release
 1.2's configuration, signoff/fulmar_rzf_eco.toml.
 
-The full sign-off runs outside CI. Release 1.1 alone took about three and a
-half hours (12,473 s in run signoff_d); with release 1.2's ECO the run is
-planned within five hours and has not been measured:
+The full sign-off runs outside CI. With release 1.2's ECO it took 11,758 s
+in run rel_b (release 1.1 alone took 12,473 s in run signoff_d, whose
+stages each ran slower than rel_b's):
 
     make signoff            # RECORD=1 also renews runs/signoff.csv
 
@@ -314,7 +328,8 @@ own checks:
 | `make clock-report` | latency and skew of each clock at each mode and corner (SS, TT and FF), by clock gate, the port registers against the mean, and the clock network's power at TT, one corner a session |
 | `make buffer-report` | the delay and hold buffers of the final netlist by origin, with their power at TT from the sign-off's power table (BUFFER_MAX bounds the count) |
 | `make check-exceptions` | every path of the direction broadcast and of the freeze and enable nets is timed single-cycle on core_clk, with no exception, in both modes; wout_ready's delay inside the block within the required time of its own path |
-| `make check-views` | the views load, with clock-to-output ordered FF < TT < SS, and the abstract has no shape in the keep-out |
+| `make scan-enable-report` | setup, hold and settling time from scan_en to every SE pin of the scan flops and clock gates in the shift mode, at SS, TT and FF, one corner a session |
+| `make check-views` | the views load, with clock-to-output ordered FF < TT < SS, the shift SDC times scan_en against both clocks, and the abstract has no shape in the keep-out |
 | `make abstract-placement` | a small chip with the abstract and a 15 x 15 um stand-in in the keep-out, and what OpenROAD's placers report (outside make signoff) |
 | `make cells` | the cell models of the netlist simulations, every clock gate at every level of CLK, ENA and SE |
 | `make scan-shift` | a pattern through all eight chains of the final netlist |

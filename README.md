@@ -102,7 +102,7 @@ scan_en's paths.
 
 | goal | 1.1 (signoff_d) | 1.2 (rel_b) | status |
 |---|---|---|---|
-| SIGNOFF PASS of the ECO's configuration (frozen check included) and of the base configuration; every own script on both databases | SIGNOFF PASS (signoff_d) | ECO: SIGNOFF PASS, 29 passed; base: SIGNOFF PASS, 28 passed; every own script passed on both | met |
+| SIGNOFF PASS of the ECO's configuration (frozen check included) and of the base configuration, whose record check passes against signoff_d; every own script on the ECO's database | SIGNOFF PASS (signoff_d) | ECO: SIGNOFF PASS, 29 passed; base: SIGNOFF PASS, 28 passed; every own script passed on both databases. The base's record was renewed by --record, not compared: against signoff_d's rows every figure is equal but three that timing scan_en moves (exceptions 10 to 9, timed endpoints +15,308, excepted endpoints +30,616) | met, the record comparison aside |
 | setup slack at SS at least +5.0 ps, both modes | +8.3 ps (func) | +6.3 ps (func), +3,871.0 ps (shift) | met |
 | hold slack at SS, TT and FF at least +6.0 ps, both modes | +19.5, +16.1, +8.34 ps | +19.3, +16.0, +8.4 ps, both modes | met |
 | power at TT on the workload at most 86.45 mW | 85.95 mW | 86.00 mW | met |

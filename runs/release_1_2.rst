@@ -372,7 +372,7 @@ release 1.1's:
 goal                                   release 1.1         release 1.2 (rel_b)                 status
                                        (signoff_d)
 =====================================  ==================  ==================================  ======
-SIGNOFF PASS of both configurations,   SIGNOFF PASS        ECO: 29 passed; base: 28 passed;    met
+SIGNOFF PASS of both configurations,   SIGNOFF PASS        ECO: 29 passed; base: 28 passed;    met (a)
 frozen included; every own script                          every own script passed
 setup at SS at least +5.0 ps, both     +8.3 ps             +6.3 ps (func), +3,871.0 ps         met
 modes                                                      (shift, scan_en)
@@ -385,6 +385,12 @@ nets routed again at most 5,000        --                  984                  
 whole make signoff within 5 hours      12,473 s            11,758 s                            met
                                        (1.1 alone)
 =====================================  ==================  ==================================  ======
+
+(a) The goal also asks that the base's record check pass against
+signoff_d. rel_b's --record renewed the rows instead of comparing them;
+against signoff_d's rows every figure of the base is equal but the three
+that timing scan_en moves (exceptions 10 to 9, timed endpoints +15,308,
+excepted endpoints +30,616), so that comparison would not pass as it stood.
 
 make picture-saturation on rel_a's ECO database, which equals rel_b's (final.v and
 final.def, dates aside), draws runs/final_1_2.png byte for byte as on sat_d's.

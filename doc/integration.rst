@@ -248,10 +248,9 @@ have no budget, because they are asynchronous.
 wout_ready
 ~~~~~~~~~~
 
-wout_ready is the one input that is not registered at the pin. It drives the
-load enables of the weight-out output registers and the skid buffer's read
-side directly, 69 register endpoints behind one port buffer, and it is
-registered once for the freeze of the computation. Its path is single-cycle
+wout_ready drives the load enables of the weight-out output registers and
+the skid buffer's read side directly, 69 register endpoints behind one port
+buffer, and it is registered once for the freeze of the computation. Its path is single-cycle
 on core_clk, with no exception.
 
 The core_clk cycle is split between you and the block. The constraints give
@@ -309,14 +308,15 @@ before the next active edge of either clock, and change it no earlier than
 that edge. Sign-off times it at SS, TT and FF on both databases; the report
 of every SE pin (``make scan-enable-report``, runs rel_a and rel_b) reads:
 
-=======================================  ==========================  ==========================
+=======================================  ==========================  ============================
 figure, release 1.1 / release 1.2        SS                          FF
-=======================================  ==========================  ==========================
+=======================================  ==========================  ============================
 latest SE pin, inside the block          1,998.4 / 1,998.5 ps        1,148.4 / 1,148.5 ps
-setup slack, worst                       +3,871.3 / +3,871.0 ps      +4,771.3 / +4,771.1 ps
+setup slack, worst                       +3,871.3 / +3,871.0 ps      +4,752.0 / +4,751.6 ps
+                                         (core_clk SE pins)          (chain 7's SE pins, cfg_clk)
 hold slack, worst (core_clk)             +70.0 / +70.4 ps            +28.9 / +29.4 ps
 hold slack, worst (cfg_clk, chain 7)     +1,148.5 / +1,158.8 ps      +676.2 / +683.0 ps
-=======================================  ==========================  ==========================
+=======================================  ==========================  ============================
 
 The setup figures are those of paths launched on one clock and captured on
 the other, which the crossings' bound of one core period (10 ns in shift)
